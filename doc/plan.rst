@@ -1,0 +1,457 @@
+Banian-MSD specification
+========================
+
+Banian-MSD is the symbol detector of one 80 MHz segment of a 4x4 Wi-Fi 7 receiver. For every tone it
+decomposes the channel once per packet with a sorted QR, keeps Q, R, the reciprocal diagonals and the
+detection order in eight SRAMs, and then detects every data symbol of that tone with a list of candidate
+branches and max-log LLRs. It is one flat block, ``banian_msd``, hardened on ASAP7 and closed at 1.0 GHz at
+SS, 0.63 V, 100 C. The detection scheme is the sorted-QR detection with an ML test over a candidate list
+(Jung, "Design and Implementation of Efficient Symbol Detector for MIMO Spatial Multiplexing Systems",
+Sections III and IV), extended here with max-log LLRs over the candidate list.
+
+The ports, registers and the behaviour seen at them are in the interface specification
+(``doc/interface.rst``). This document covers the arithmetic, the units, memory, clocking and floorplan.
+The NumPy model in ``model/`` is the executable form of the arithmetic below, and the RTL must be
+bit-exact to it.
+
+Data flow
+---------
+
+Channel estimates enter on ``chest_*``, four beats a tone (column j of H in beat j). ``chest_in`` frames
+them into channels and hands one 4x4 matrix a tone to the QR engine, which returns Q, R, the reciprocal
+diagonals and the order of each tone. The tone store writes them to the SRAMs as two 312-bit words.
+
+Received vectors enter on ``rxv_*``, one beat a tone. The tone store reads the tone's two words in the
+first slots of an 8-cycle frame, the beat is accepted in the frame's issue cycle, and the detector rotates
+the vector, scales it by the constellation's 1/K, forms the candidate list for the first-detected layer,
+runs one branch a candidate through the remaining layers, and the select unit turns the branch distances
+into LLRs in stream order. ``llr_out`` sends them on ``llr_*``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - rate
+   * - CSRs, AXI4-Lite slave
+     - ``msd_csr``
+     - 500 MHz (``csr_clk``)
+   * - channel framing
+     - ``msd_chest_in``
+     - 4 beats per 16 cycles
+   * - sorted QR
+     - ``msd_qr_engine``
+     - 1 tone per 16 cycles
+   * - SRAMs, port schedule, scoreboard
+     - ``msd_tone_store``
+     - 2 reads and up to 2 writes per 8 cycles
+   * - packets, tags, armed settings
+     - ``msd_packet_ctrl``
+     - 1 beat per 8 cycles
+   * - rotation, 1/K, candidates, branches, select
+     - ``msd_detector``
+     - 1 tone per 8 cycles
+   * - output FIFO and credits
+     - ``msd_llr_out``
+     - 1 tone per 8 cycles
+
+Arithmetic
+----------
+
+Notation
+~~~~~~~~
+
+Every value is a two's complement integer ("raw") with a stated number of fraction bits. Products and
+sums are exact; a value is rounded or saturated only where this section says so.
+
+- ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s > 0 (round half up, so -2.5 becomes -2), and x for
+  s = 0.
+- ``sat(x, w)`` clamps x to [-2^(w-1), 2^(w-1)-1]; ``usat(x, w)`` clamps to [0, 2^w-1].
+- A complex product is formed exactly, and each of its two components is rounded once.
+- S(w, f) is a signed w-bit value with f fraction bits, U(w, f) an unsigned one.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - note
+   * - channel estimate h, received x
+     - S(12, 9)
+     - range [-4, 4)
+   * - QR working column v
+     - S(15, 11)
+     - H shifted left by 2, then updated by projection
+   * - QR projection r_kj before storage
+     - S(17, 11)
+     -
+   * - column norm n
+     - U(28, 18)
+     - exact sum of squares
+   * - Q entry
+     - S(11, 10)
+     - stored
+   * - R entry (diagonal and off-diagonal)
+     - S(12, 8)
+     - stored; the diagonal is never negative
+   * - reciprocal diagonal
+     - U(12, 8)
+     - stored; 4095 when the norm is zero
+   * - rotated vector y
+     - S(14, 9)
+     -
+   * - 1/K
+     - U(16, 10)
+     - seven-entry table
+   * - normalized vector u
+     - S(20, 8)
+     -
+   * - branch residual z, error e
+     - exact, frac 8
+     - at most 22 bits
+   * - rounded error e'
+     - S(12, 4)
+     -
+   * - distance D
+     - U(16, 4)
+     -
+   * - LLR scale
+     - U(16, 8)
+     - CSR
+   * - LLR
+     - S(6, 0)
+     - clipped to [-31, 31]
+
+Sorted QR
+~~~~~~~~~
+
+The engine runs the sorted modified Gram-Schmidt of the reference (Section III, Table 1). Columns keep
+their original index j = 0..3; the set of remaining columns starts as {0, 1, 2, 3}, and V starts as 4H.
+The projections keep two more fraction bits than the stored R and Q. With V and r_kj at the stored
+precision, the columns of Q drifted from orthogonal by up to 0.005, which moved noiseless 4096-QAM slices by
+a level on one channel in five whose smallest R[k][k] lay below 0.75.
+For layer k = 0, 1, 2, 3:
+
+1. ``n_j = rnd(sum_i (Re v_ij)^2 + (Im v_ij)^2, 4)`` for every remaining j.
+2. ``p = argmin n_j`` over the remaining columns, the lowest j on a tie. ``order[k] = p``, and p leaves
+   the set.
+3. The reciprocal square root of ``n_p`` gives ``yq`` and the shift ``z`` (below).
+4. ``q_ik = sat(rnd(v_ip * yq, 19 - z), 11)`` for each component of each row i.
+5. ``R[k][k] = sat(rnd(m16 * yq, 16 + z), 12)`` and ``rinv_k = usat(rnd(yq, 10 - z), 12)`` for z <= 10,
+   ``usat(yq * 2^(z-10), 12)`` for z > 10. m16 is defined below.
+6. For every remaining j, in rising order:
+
+   - ``r_kj = q_k^H v_j``: ``Re = sum_i (Re q_ik Re v_ij + Im q_ik Im v_ij)`` and
+     ``Im = sum_i (Re q_ik Im v_ij - Im q_ik Re v_ij)``, each ``sat(rnd(., 10), 17)``.
+   - ``v_ij = sat(v_ij - rnd(r_kj * q_ik, 10), 15)`` for every row i, with this ``r_kj``.
+   - The stored entry is ``sat(rnd(r_kj, 3), 12)`` for each component.
+
+When ``n_p`` is zero, Q column k is zero, ``R[k][k]`` is 0, ``rinv_k`` is 4095 and the projections give
+zero. The stored R is in sorted order: ``R[k][m] = r_{k,order[m]}`` for m > k.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For ``n >= 1``:
+
+1. z is the largest integer in 0..13 with ``n * 4^z < 2^28``, and ``n' = n * 4^z``, so n' lies in
+   [2^26, 2^28).
+2. The seed index is ``32 + n'[26:22]`` when ``n'[27]`` is 1, else ``n'[25:21]``.
+3. ``g = SEED[index]``, U(12, 12). Entry i < 32 covers m = n'/2^26 in [1 + i/32, 1 + (i+1)/32), entry
+   32 + i covers [2 + i/16, 2 + (i+1)/16), and the entry is ``min(floor(4096 / sqrt(m_mid) + 0.5), 4095)``
+   with m_mid the middle of its interval.
+4. ``m16 = rnd(n', 12)``, which lies in [2^14, 2^16] and needs 17 bits, ``a16 = rnd(g * g, 8)``,
+   ``b = rnd(m16 * a16, 16)``, ``c = 3 * 2^14 - b``.
+5. One Newton step: ``yq = usat(rnd(g * c, 13), 15)``, U(15, 14), close to ``1/sqrt(m)``.
+
+Then ``1/sqrt(n)`` in the units of H is ``yq * 2^(z - 27)``, which is where the shifts of steps 4 and 5 of
+the QR come from.
+
+Detection
+~~~~~~~~~
+
+The constellation is set per packet (``const`` 0 to 6: BPSK, QPSK, 16-, 64-, 256-, 1024- and 4096-QAM).
+With nb bits a symbol (1, 2, 4, ..., 12), a QAM dimension has ``L = 2^(nb/2)`` levels, the odd integers
+from -(L-1) to L-1. BPSK has L = 2 on I and the single level 0 on Q.
+
+1. Rotation: ``y_k = sum_i conj(q_ik) x_i``, each component ``sat(rnd(., 10), 14)``.
+2. 1/K: ``u_k = sat(rnd(y_k * INVK[const], 11), 20)`` with INVK = 1024, 1448, 3238, 6636, 13351, 26742,
+   53503 (``floor(1024 sqrt(E) + 0.5)`` for the mean energies E = 1, 2, 10, 42, 170, 682, 2730). A noiseless
+   u is then R times odd integers.
+3. Slicing: for a component s with frac 16, ``a = 2 * floor(s / 2^17) + 1``, clamped to [-(L-1), L-1]. The
+   Q component of BPSK is always 0.
+4. Candidates, layer 3: ``s = u_3 * rinv_3`` (frac 16), a per component as in 3, and a direction per
+   component: +1 when ``s >= a * 2^16``, else -1; -1 when a = L-1, +1 when a = -(L-1). Branch b takes
+   ``a + 2 (dI_b dirI, dQ_b dirQ)`` with the offsets (dI, dQ) = (0,0), (1,0), (0,1), (1,1), (-1,0), (0,-1),
+   (-1,1), (1,-1) for b = 0..7. A branch whose point lies outside the constellation (for BPSK, any dQ other
+   than 0) is invalid, and its datapath values are unspecified. For BPSK the Q direction is unused. With
+   four branches the list is the 2x2 cell of points around s, so every branch is
+   valid from 16-QAM up, two are valid for BPSK, and four for QPSK.
+5. Layers k = 2, 1, 0 in each branch: ``z_k = u_k - sum_{m>k} R[k][m] c_m`` (exact, frac 8),
+   ``s = z_k * rinv_k`` (frac 16), and ``c_k`` is its slice.
+6. Distance: ``e_k = z_k - R[k][k] c_k`` with ``z_3 = u_3``, ``e'_k = sat(rnd(e_k, 4), 12)`` per component,
+   ``D = usat(rnd(sum_k (Re e'_k)^2 + (Im e'_k)^2, 4), 16)``.
+7. Bits: a level a of a dimension with L levels has index ``j = (a + L - 1) / 2`` and Gray code
+   ``g = j xor (j >> 1)``. With ``h = nb / 2`` bits a dimension, LLR t < h of a stream is bit h-1-t of the
+   I code and LLR h + t is bit h-1-t of the Q code, so the first LLR is the most significant I bit.
+   BPSK has one LLR, whose bit is ``(a_I + 1) / 2``.
+8. LLRs: sorted layer k carries stream ``order[k]``. For each stream and each of its nb bits, D0 and D1 are
+   the least D over the valid branches whose bit is 0 and 1. ``LLR = clamp(rnd((D1 - D0) * scale, 12),
+   -31, 31)``. A positive LLR favours 0. Where no valid branch has a 1 the LLR is +31, and where none has a
+   0 it is -31. LLRs t >= nb are 0.
+
+Noiseless tones detect exactly for every constellation on channels whose smallest R[k][k] is at least
+1.0 and whose samples do not clip (the model's tests). A tie between branches changes no LLR, because an LLR depends only on the distances, so the model and the
+RTL need no tie rule in the select unit. A zero or very small norm gives a saturated reciprocal, and the
+slices then clamp to the constellation's edge.
+
+Memory
+------
+
+The eight ``fakeram7_2048x39`` macros act as one 2,048 x 312 single-port memory with a common address.
+Tone t uses words 2t and 2t+1, so 996 tones use 1,992 words. A tone holds 600 bits: Q as 32 fields of 11
+bits, R and the reciprocals as 20 fields of 12 bits, and the order as four 2-bit indices.
+
+Each macro holds a 78-bit slice of a tone: its bits [38:0] at address 2t and [77:39] at address 2t+1. A
+field may straddle the two words of one macro, never two macros. Word w of a tone is the concatenation of
+the eight macros' words, macro m at bits [39m+38 : 39m].
+
+Q field f (0 to 31) is entry ``e = f / 2 = 4k + i`` (sorted column k, row i), I for even f and Q for odd
+f. R field g (0 to 19) is ``R[k][k]`` for g = k < 4; the off-diagonal pair p, in the order (0,1), (0,2),
+(0,3), (1,2), (1,3), (2,3), as I in g = 4 + 2p and Q in g = 5 + 2p; and ``rinv_k`` in g = 16 + k.
+
+.. list-table:: Bit map of one tone
+   :header-rows: 1
+
+   * - macro
+     - slice bits
+     - contents
+   * - 0 to 3
+     - [11h+10 : 11h], h = 0..6
+     - Q field 7m + h; bit 77 is 0
+   * - 4
+     - [11h+10 : 11h], h = 0..3
+     - Q fields 28 to 31
+   * - 4
+     - [55:44], [67:56]
+     - R fields 0 and 1
+   * - 4
+     - [75:68]
+     - order[k] at [69+2k : 68+2k]; bits 77 and 76 are 0
+   * - 5 to 7
+     - [12h+11 : 12h], h = 0..5
+     - R field 2 + 6(m-5) + h; bits 77 to 72 are 0
+
+The rotation reads macros 0 to 4, and the branches read macros 4 to 7.
+
+Port schedule
+~~~~~~~~~~~~~
+
+The memory runs a fixed 8-cycle frame counted by a free-running 3-bit counter f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - f
+     - memory
+     - tone store
+   * - 0
+     - read word 2t of the next tone t
+     -
+   * - 1
+     - read word 2t+1
+     - read data of word 2t valid, captured into a staging register
+   * - 2
+     -
+     - read data of word 2t+1 valid; both words captured into the context register
+   * - 3
+     -
+     - issue cycle: an rxv beat of tone t may be accepted
+   * - 4
+     - write word 2t' of a finished tone t'
+     -
+   * - 5
+     - write word 2t'+1
+     -
+   * - 6, 7
+     - idle
+     -
+
+A read of tone t is issued only when the scoreboard shows tone t written for the held channel. The
+macros' read data is valid only in the cycle after a read, since the kit's model drives X otherwise. The
+context register holds the tone's fields from f = 3 until the next frame's capture at f = 2, which covers
+the issue cycle and the seven cycles after it. The QR engine's results wait in a two-tone buffer, which
+drains at one tone per 8 cycles while it fills at one per 16.
+
+Internal interfaces
+-------------------
+
+Every unit in the core domain uses ``clk`` and a synchronous active-high reset ``rst`` from the core reset
+synchronizer. Matrix fields are packed as below everywhere.
+
+.. list-table:: Packing
+   :header-rows: 1
+
+   * - bus
+     - width
+     - layout
+   * - H matrix
+     - 384
+     - column j at [96j+95 : 96j]; within a column, sample i as on the ports (I at [24i+11:24i], Q at
+       [24i+23:24i+12])
+   * - Q
+     - 352
+     - entry e = 4k + i at [22e+21 : 22e], I in the low 11 bits
+   * - R diagonal
+     - 48
+     - R[k][k] at [12k+11 : 12k]
+   * - R off-diagonal
+     - 144
+     - pair p at [24p+23 : 24p], I in the low 12 bits
+   * - reciprocals
+     - 48
+     - rinv_k at [12k+11 : 12k]
+   * - order
+     - 8
+     - order[k] at [2k+1 : 2k]
+
+``msd_qr_engine``: ``h_valid``, ``h_ready``, ``h_tone[9:0]``, ``h_tag[3:0]``, ``h_matrix[383:0]`` in; and
+``out_valid``, ``out_ready``, ``out_tone[9:0]``, ``out_tag[3:0]``, ``out_q[351:0]``, ``out_rdiag[47:0]``,
+``out_roff[143:0]``, ``out_rinv[47:0]``, ``out_order[7:0]`` out. A matrix is taken when ``h_valid`` and
+``h_ready`` are both high, and a result is held until ``out_ready``. With ``out_ready`` high the engine
+takes a matrix every 16 cycles. Tones leave in the order they entered.
+
+``msd_detector``: ``issue`` (one cycle, at most once in 8 cycles), ``issue_x[95:0]``,
+``issue_user[4:0]``, ``issue_last``, ``issue_const[2:0]``, ``issue_scale[15:0]``, and the context
+``ctx_q``, ``ctx_rdiag``, ``ctx_roff``, ``ctx_rinv``, ``ctx_order``, which stay stable from the issue cycle
+through the seven cycles after it. Out: ``out_valid`` (one cycle, exactly ``DETECT_LATENCY`` cycles after
+``issue``), ``out_llr[287:0]``, ``out_user[4:0]``, ``out_last``. The detector never stalls. The parameter
+``NUM_BRANCHES`` (2 to 8) sets the branch count.
+
+``msd_llr_out``: ``reserve`` (the issue pulse) takes a credit, ``credit_ok`` says one is free, ``push``
+with the detector's outputs writes the FIFO, and the AXI4-Stream side drives the ``llr_*`` ports. A credit
+returns when its beat leaves.
+
+Latency
+-------
+
+Latency runs from the rxv handshake to the llr handshake of the same tone with ``llr_tready`` high. The
+bound is 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register
+     - 1
+   * - rotation of the first-detected layer
+     - 4
+   * - normalization by 1/K
+     - 2
+   * - reciprocal scaling and candidate list
+     - 4
+   * - layers 2, 1 and 0: cancel, scale, slice (4 each)
+     - 12
+   * - distance completion
+     - 3
+   * - minimum and per-bit minimum trees
+     - 4
+   * - LLR scale, clip and reorder
+     - 3
+   * - output register
+     - 1
+   * - total
+     - 34
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``clk``
+     - port, west edge
+     - 1.0 ns
+     - everything but the CSRs
+   * - ``csr_clk``
+     - clock gate ``u_csr_clock_gate`` on ``clk``, enabled every second cycle
+     - 2.0 ns
+     - AXI4-Lite and the CSRs
+
+``csr_phase`` is registered by ``csr_phase_q``, which has no reset, and enables the CSR clock gate. The
+register delays the phase by one cycle and the gate's latch by half a cycle more, so ``csr_clk`` passes the
+``clk`` edge two cycles after the one that sampled ``csr_phase`` high. That edge starts a cycle of the same
+parity, so ``csr_clk`` rises on the same core edges as the modem's 500 MHz clock and sits on the core
+tree. In the constraints ``csr_clk`` is a generated clock with edges {1 2 5} of ``clk`` on the gate's
+output. Because the two clocks come from one source, paths between them are timed as ordinary synchronous
+paths, and no synchronizer stands between the core and the CSRs.
+
+Each reset is asserted asynchronously and released by its own synchronizer (``msd_reset_sync``): two flops
+with an asynchronous clear give the port-gating reset, and a third, plain flop gives the synchronous reset
+that every other flop uses. An asynchronous assertion that reached synchronous-reset flops directly could
+reset one flop of a handshake at one edge and its partner at the next, through the skew of the reset tree.
+ASAP7 has no scan flop with an asynchronous reset, so the four synchronizer flops with a clear stay out of
+the scan chains.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at
+200 MHz, every clock gate is held open by its SE pin, and the reset synchronizers are bypassed. Full scan
+uses 16 chains of ``SDFH`` flops, whose QN output inverts along the chain. The flow's own constraints
+leave ``scan_en`` free so that shift paths are repaired for hold, and sign-off's ``shift`` mode then holds
+it at 1.
+
+Floorplan
+---------
+
+The eight macros are 20.33 x 166.6 um with every pin on the west edge on M4: read data at the south end,
+address, control and clock at the north end. They stand in one row flush with the north core edge, in R0
+(pins west) and MY (pins east), as four pin-to-pin pairs around 20 um channels, with neighbouring pairs back
+to back. Each channel carries the 184 signal pins of its two macros and serves as the vertical bus between
+them and the logic band below. The band is about 70 um high and runs west to east as the CSRs and QR
+engine, the tone store control, the rotation, the branches and the select unit, so that each unit lies next
+to the channel that feeds it and the select unit lies over the LLR pins.
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - macro area
+     - 27,097 um2
+     - 8 x 20.33 x 166.6
+   * - macro row width
+     - 243 um
+     - 8 x 20.33 + 4 channels of 20 um
+   * - logic area, placed
+     - about 6,500 um2 at first estimate
+     - synthesis plus scan, taps, repair and tree
+   * - core
+     - about 308 x 237 um (73,000 um2)
+     - 46% utilization at 1.3:1
+   * - logic band
+     - about 70 um
+     - core height less the macro height
+
+Utilization is the area of cells (taps included, fill and decap left out) plus macros over the core,
+measured on the routed design. The outline is sized from the placed area after clock tree and hold repair
+of the first full pass and then fixed.
+
+The clock enters at the west edge and is built as one tree. The macros' clock pins lie 165 um up the
+channels, too far for a leaf to meet the 60 ps clock-pin slew, so one clock buffer at the top of each
+channel drives its two facing pins, and its latency enters the SRAM read and hold budgets.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the straps, and M7, M8 and M9 a mesh. Macro grids strap each macro's
+M4 rails on M5. Static IR drop is judged with feed points on M9 at a 50 um pitch for each rail, where the
+modem die's bumps land, with 3 mW for each active macro, against 3% of the supply. Signal routing uses M1
+to M7.
