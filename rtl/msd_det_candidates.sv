@@ -1,0 +1,397 @@
+// Candidate list of the first-detected layer and the products that all branches share. s3 = u3 rinv3 is
+// sliced into the nearest point a and a direction per component, and branch b takes a plus twice its
+// offset times the direction. Because a branch's point is a + 2 delta, its layer-3 terms split into a
+// shared product with a and small multiples of R that each branch adds itself: we form here
+// W2 = (u2 - R23 a) rinv2, the bases Z_k = u_k - R_k3 a for k = 1, 2, 0, and the terms -2 R s of each
+// component's direction s, which a branch adds times its offset. Layer 2 of a branch thus needs no
+// multiplier of its own.
+module msd_det_candidates #(
+  parameter int NUM_BRANCHES = 4
+) (
+  input  logic                              clk,
+  input  logic                              scan_en,
+  input  logic [16:4]                       stage,
+
+  input  logic [2:0]                        front_const,
+  input  logic [11:0]                       front_rinv2,
+  input  logic [11:0]                       front_rinv3,
+  input  logic [23:0]                       front_r23,
+  input  logic [23:0]                       middle_r13,
+  input  logic [23:0]                       middle_r23,
+  input  logic [23:0]                       middle_r03,
+
+  input  logic signed [19:0]                u_now,
+  input  logic signed [19:0]                u2_re,
+  input  logic signed [19:0]                u2_im,
+  input  logic signed [19:0]                u1_re,
+  input  logic signed [19:0]                u1_im,
+  input  logic signed [19:0]                u0_re,
+  input  logic signed [19:0]                u0_im,
+
+  output logic [NUM_BRANCHES-1:0][6:0]      point_re,
+  output logic [NUM_BRANCHES-1:0][6:0]      point_im,
+  output logic [NUM_BRANCHES-1:0]           point_valid,
+
+  output logic signed [25:0]                term_i_re,
+  output logic signed [25:0]                term_q_re,
+  output logic signed [25:0]                term_i_im,
+  output logic signed [25:0]                term_q_im,
+  output logic signed [31:0]                w2_re,
+  output logic signed [31:0]                w2_im,
+  output logic signed [20:0]                z1_re,
+  output logic signed [20:0]                z1_im,
+  output logic signed [20:0]                z2_re,
+  output logic signed [20:0]                z2_im,
+  output logic signed [20:0]                z0_re,
+  output logic signed [20:0]                z0_im
+);
+
+  localparam int OFFSET_I [8] = '{0, 1, 0, 1, -1, 0, -1, 1};
+  localparam int OFFSET_Q [8] = '{0, 0, 1, 1, 0, -1, 1, -1};
+
+  logic signed [19:0] r23_operand;
+  logic [11:0]        rinv_operand;
+  logic signed [19:0] reciprocal_a;
+  logic signed [23:0] g23_re;
+  logic signed [23:0] g23_im;
+  logic signed [31:0] reciprocal_product;
+  logic signed [30:0] u2_rinv2_re;
+
+  logic signed [6:0]  level;
+  logic signed [6:0]  outer;
+  logic               top;
+  logic               bottom;
+  logic               direction;
+  logic signed [6:0]  a_re;
+  logic signed [6:0]  a_im;
+  logic               direction_re;
+  logic               direction_im;
+  logic               direction_re_held;
+  logic               direction_im_held;
+  logic signed [23:0] term_re;
+  logic signed [23:0] term_im;
+
+  logic signed [23:0] shared_a_next;
+  logic signed [23:0] shared_b_next;
+  logic signed [23:0] shared_a_left;
+  logic signed [23:0] shared_b_left;
+  logic signed [6:0]  shared_a_right;
+  logic signed [6:0]  shared_b_right;
+  logic signed [30:0] shared_a;
+  logic signed [30:0] shared_b;
+  logic signed [30:0] held_a;
+  logic signed [30:0] held_b;
+  logic signed [31:0] w2_re_next;
+  logic signed [31:0] w2_im_next;
+
+  logic signed [20:0] base_u;
+  logic               base_quadrature;
+  logic signed [20:0] base_next;
+
+  logic [NUM_BRANCHES-1:0][6:0] point_next;
+  logic [NUM_BRANCHES-1:0]      valid_next;
+  logic [NUM_BRANCHES-1:0]      valid_re;
+
+  // Reciprocal products: G23 = R23 rinv2 (stages 4, 5), s3 = u3 rinv3 (6, 7), u2 rinv2 (8, 9). The
+  // context operands are set up a stage early, so only u_now passes a select on its way in.
+  always_ff @(posedge clk) begin
+    r23_operand <= stage[4] ? 20'(signed'(front_r23[23:12])) : 20'(signed'(front_r23[11:0]));
+    rinv_operand <= (stage[5] | stage[6]) ? front_rinv3 : front_rinv2;
+  end
+
+  assign reciprocal_a = (stage[4] | stage[5]) ? r23_operand : u_now;
+
+  always_ff @(posedge clk) begin
+    reciprocal_product <= reciprocal_a * $signed({1'b0, rinv_operand});
+  end
+
+  msd_det_hold #(
+    .WIDTH(24)
+  ) u_g23_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[5]),
+    .d(reciprocal_product[23:0]),
+    .q(g23_re)
+  );
+
+  msd_det_hold #(
+    .WIDTH(24)
+  ) u_g23_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[6]),
+    .d(reciprocal_product[23:0]),
+    .q(g23_im)
+  );
+
+  msd_det_hold #(
+    .WIDTH(31)
+  ) u_u2_rinv2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[9]),
+    .d(reciprocal_product[30:0]),
+    .q(u2_rinv2_re)
+  );
+
+  // slicing of s3, I in stage 7 and Q in stage 8
+  msd_det_slice u_slice (
+    .value(34'(reciprocal_product)),
+    .constellation(front_const),
+    .quadrature(stage[8]),
+    .level(level)
+  );
+
+  // edges of the constellation, L - 1 = 2^half - 1 with BPSK taking the QPSK I levels
+  assign outer = (front_const == 3'd0) ? 7'sd1 : (7'sd1 <<< front_const) - 7'sd1;
+  assign top = level == outer;
+  assign bottom = level == -outer;
+  assign direction = bottom | (~top & reciprocal_product[16]);
+
+  msd_det_hold #(
+    .WIDTH(8)
+  ) u_first_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[7]),
+    .d({level, direction}),
+    .q({a_re, direction_re})
+  );
+
+  msd_det_hold #(
+    .WIDTH(8)
+  ) u_first_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[8]),
+    .d({level, direction}),
+    .q({a_im, direction_im})
+  );
+
+  // Branch points. An offset along the direction always stays inside the constellation (the direction
+  // points inward at an edge); one against it leaves where a is on an edge. BPSK takes no Q offset.
+  for (genvar b = 0; b < NUM_BRANCHES; b++) begin : gen_branch
+    always_comb begin
+      if (stage[7]) begin
+        point_next[b] = level + ((OFFSET_I[b] == 0) ? 7'sd0 : (((OFFSET_I[b] > 0) == direction) ? 7'sd2 : -7'sd2));
+        valid_next[b] = (OFFSET_I[b] >= 0) | (~top & ~bottom);
+      end else begin
+        point_next[b] = level + ((OFFSET_Q[b] == 0) ? 7'sd0 : (((OFFSET_Q[b] > 0) == direction) ? 7'sd2 : -7'sd2));
+        valid_next[b] = valid_re[b] & ((OFFSET_Q[b] == 0) | ((front_const != 3'd0) & ((OFFSET_Q[b] > 0) | (~top & ~bottom))));
+      end
+    end
+  end
+
+  msd_det_hold #(
+    .WIDTH(8*NUM_BRANCHES)
+  ) u_points_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[7]),
+    .d({valid_next, point_next}),
+    .q({valid_re, point_re})
+  );
+
+  msd_det_hold #(
+    .WIDTH(8*NUM_BRANCHES)
+  ) u_points_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[8]),
+    .d({valid_next, point_next}),
+    .q({point_valid, point_im})
+  );
+
+  // Shared products with a: G23 a (stages 8, 9), then R13 a, R23 a, R03 a, the I part before the Q part.
+  // All operands are set up a stage early.
+  always_comb begin
+    case (1'b1)
+      stage[7]: begin
+        shared_a_next = g23_re;
+        shared_b_next = g23_im;
+      end
+      stage[8]: begin
+        shared_a_next = g23_im;
+        shared_b_next = g23_re;
+      end
+      stage[9]: begin
+        shared_a_next = 24'(signed'(middle_r13[11:0]));
+        shared_b_next = 24'(signed'(middle_r13[23:12]));
+      end
+      stage[10]: begin
+        shared_a_next = 24'(signed'(middle_r13[23:12]));
+        shared_b_next = 24'(signed'(middle_r13[11:0]));
+      end
+      stage[11]: begin
+        shared_a_next = 24'(signed'(middle_r23[11:0]));
+        shared_b_next = 24'(signed'(middle_r23[23:12]));
+      end
+      stage[12]: begin
+        shared_a_next = 24'(signed'(middle_r23[23:12]));
+        shared_b_next = 24'(signed'(middle_r23[11:0]));
+      end
+      stage[13]: begin
+        shared_a_next = 24'(signed'(middle_r03[11:0]));
+        shared_b_next = 24'(signed'(middle_r03[23:12]));
+      end
+      default: begin
+        shared_a_next = 24'(signed'(middle_r03[23:12]));
+        shared_b_next = 24'(signed'(middle_r03[11:0]));
+      end
+    endcase
+  end
+
+  // The right operands come straight from the slicer in stages 7 and 8 (I, then Q), then from its holds.
+  always_ff @(posedge clk) begin
+    shared_a_left <= shared_a_next;
+    shared_b_left <= shared_b_next;
+    shared_a_right <= (stage[7] | stage[8]) ? level : a_re;
+    shared_b_right <= (stage[7] | stage[8]) ? level : a_im;
+  end
+
+  always_ff @(posedge clk) begin
+    shared_a <= shared_a_left * shared_a_right;
+    shared_b <= shared_b_left * shared_b_right;
+  end
+
+  msd_det_hold #(
+    .WIDTH(62)
+  ) u_held (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[9]),
+    .d({shared_b, shared_a}),
+    .q({held_b, held_a})
+  );
+
+  // Direction terms for the branches, one R a stage: G23 in stage 10, R13 in 13, R23 in 15, R03 in 16.
+  // Branch b adds dI_b term_i + dQ_b term_q to the component, which is -2 R delta_b.
+  msd_det_hold #(
+    .WIDTH(2)
+  ) u_direction (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[9]),
+    .d({direction_im, direction_re}),
+    .q({direction_im_held, direction_re_held})
+  );
+
+  always_comb begin
+    case (1'b1)
+      stage[10]: begin
+        term_re = g23_re;
+        term_im = g23_im;
+      end
+      stage[13]: begin
+        term_re = 24'(signed'(middle_r13[11:0]));
+        term_im = 24'(signed'(middle_r13[23:12]));
+      end
+      stage[15]: begin
+        term_re = 24'(signed'(middle_r23[11:0]));
+        term_im = 24'(signed'(middle_r23[23:12]));
+      end
+      default: begin
+        term_re = 24'(signed'(middle_r03[11:0]));
+        term_im = 24'(signed'(middle_r03[23:12]));
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    term_i_re <= direction_re_held ? -(26'(term_re) <<< 1) : 26'(term_re) <<< 1;
+    term_q_re <= direction_im_held ? 26'(term_im) <<< 1 : -(26'(term_im) <<< 1);
+    term_i_im <= direction_re_held ? -(26'(term_im) <<< 1) : 26'(term_im) <<< 1;
+    term_q_im <= direction_im_held ? -(26'(term_re) <<< 1) : 26'(term_re) <<< 1;
+  end
+
+  // W2 = u2 rinv2 - G23 a, in stage 10
+  assign w2_re_next = u2_rinv2_re - held_a + shared_a;
+  assign w2_im_next = reciprocal_product - held_b - shared_b;
+
+  msd_det_hold #(
+    .WIDTH(64)
+  ) u_w2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[10]),
+    .d({w2_im_next, w2_re_next}),
+    .q({w2_im, w2_re})
+  );
+
+  // Z bases, one component a stage from stage 11
+  always_comb begin
+    case (1'b1)
+      stage[11]: base_u = 21'(u1_re);
+      stage[12]: base_u = 21'(u1_im);
+      stage[13]: base_u = 21'(u2_re);
+      stage[14]: base_u = 21'(u2_im);
+      stage[15]: base_u = 21'(u0_re);
+      default: base_u = 21'(u0_im);
+    endcase
+  end
+
+  assign base_quadrature = stage[12] | stage[14] | stage[16];
+  assign base_next = base_quadrature ? base_u - 21'(shared_a) - 21'(shared_b) : base_u - 21'(shared_a) + 21'(shared_b);
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z1_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[11]),
+    .d(base_next),
+    .q(z1_re)
+  );
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z1_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[12]),
+    .d(base_next),
+    .q(z1_im)
+  );
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z2_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[13]),
+    .d(base_next),
+    .q(z2_re)
+  );
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z2_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[14]),
+    .d(base_next),
+    .q(z2_im)
+  );
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z0_re (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[15]),
+    .d(base_next),
+    .q(z0_re)
+  );
+
+  msd_det_hold #(
+    .WIDTH(21)
+  ) u_z0_im (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[16]),
+    .d(base_next),
+    .q(z0_im)
+  );
+
+endmodule
