@@ -120,7 +120,8 @@ both high. A 96-bit beat holds four complex samples, sample i with I at [24i+11:
 A packet's tag names the channel it is detected with. LLR k of stream s sits at ``llr_tdata[72s+6k+5 :
 72s+6k]`` as a 6-bit two's complement value in [-31, 31]; the first LLRs of a stream are its I bits, most
 significant first, then its Q bits, and the LLRs past the constellation's bit count are 0. A positive LLR
-favours a 0 bit.
+favours a 0 bit. The block holds up to six LLR beats. After ``llr_tready`` has been low, the queued beats leave at
+most one every two cycles, and a tone's credit is free again on the edge after its beat leaves.
 
 Tag order
 ~~~~~~~~~
@@ -142,7 +143,8 @@ framing breaks. Accepted chest beats are used or dropped as follows.
      - outcome
    * - EMPTY
      - first beat
-     - accepted; the channel starts with the beat's tag and becomes LOADING
+     - accepted; the channel starts with the beat's tag and becomes LOADING (READY and failed, with
+       ``STATUS.CHANNEL_SHORT``, if the beat also carries ``tlast``)
    * - EMPTY
      - other beat
      - accepted and dropped, counted in ``DROPS``
@@ -167,8 +169,12 @@ framing breaks. Accepted chest beats are used or dropped as follows.
      - first beat
      - waits (``chest_tready`` low) until the held channel is released, then starts a new channel
 
-The held channel is released once its packet has ended (below). The block then holds no channel and
-accepts the next first beat. The QR engine takes one tone every 16 cycles, so a channel takes about
+The held channel is released once its packet has ended (below), even while it is still loading. The
+block then holds no channel, drops the rest of a released channel's beats as beats with no channel, and
+accepts the next first beat. A channel must not reuse the tag of the channel released just before it,
+because results of the QR engine still in flight are told apart by their tag. While a channel is held,
+``chest_tready`` rises only in the cycle after a beat is first offered, so beats are taken at most every
+second cycle, twice the rate that the QR engine needs. The QR engine takes one tone every 16 cycles, so a channel takes about
 16,000 cycles to load however fast its beats are offered, and ``chest_tready`` falls for that reason too.
 
 Packets
@@ -207,7 +213,10 @@ Tones run 0 to 995 and wrap at each new OFDM symbol. A beat of a running packet 
 cycle of an 8-cycle frame, when its tone has been written by the QR engine for the held channel and the
 LLR output has room for its result, so beats are at least 8 cycles apart, and detection can follow the
 QR engine through the first symbol. A first beat inside a running packet is taken as an ordinary beat and
-sets ``STATUS.RXV_FIRST``. The beat with ``tlast`` ends the packet. Each accepted beat that is not dropped
+sets ``STATUS.RXV_FIRST``. The frame starts in the first cycle after the core reset ends, so the issue
+cycles are cycles 3, 11, 19 and so on from then. A beat must be valid in the cycle before an issue cycle to
+be taken in it, and dropped beats are also taken only in issue cycles. Once a packet has ended, later beats
+of its tag are dropped as ``RXV_STALE``. The beat with ``tlast`` ends the packet. Each accepted beat that is not dropped
 gives exactly one LLR beat. A dropped beat gives none and is counted in ``DROPS``.
 
 Armed settings
@@ -215,8 +224,8 @@ Armed settings
 
 Software writes ``SETTINGS`` and ``LLR_SCALE`` while ``ARM`` reads 0, then writes 1 to ``ARM``. The
 first beat of the packet with the armed tag latches the settings for the whole packet and clears ``ARM``.
-The block also clears ``ARM`` when the packet with the armed tag ends before it starts (a newer tag or a
-failed channel), and when a first beat is waiting whose tag is newer than the armed tag
+The block also clears ``ARM`` when the packet with the armed tag ends before it starts (by a newer tag,
+or by the ``tlast`` or a newer tag that ends a failed channel's packet), and when a first beat is waiting whose tag is newer than the armed tag
 (``STATUS.ARM_DISCARDED`` in both cases). Software may clear ``ARM`` itself by writing 0. While ``ARM``
 is 1, writes to ``SETTINGS`` and ``LLR_SCALE`` are ignored and answered with SLVERR
 (``STATUS.SETTINGS_LOCKED``), so a packet never starts on half-written settings.
@@ -226,7 +235,15 @@ Registers
 
 Registers are 32 bits wide at word addresses. An address that is not word-aligned, or not in the table,
 is answered with SLVERR; a read of it returns 0 and a write changes nothing. Bytes whose ``wstrb`` bit is
-0 are not written.
+0 are not written, and bits that the table does not list read 0. A write to ``ID``, ``CHANNEL`` or
+``PACKET`` changes nothing and is answered with OKAY. While ``ARM`` is 1, every write to ``SETTINGS`` or
+``LLR_SCALE`` is refused, whatever its strobes; otherwise the constellation check applies only when byte
+0 of ``SETTINGS`` is written. A write to ``ARM`` acts only when ``wstrb[0]`` is 1, and a write of 1 to a
+set ``ARM`` sends nothing to the core. ``STATUS`` bits 7 to 0 clear only with ``wstrb[0]`` and bits 9 and
+8 only with ``wstrb[1]``. A write to ``STATUS``, ``DROPS`` or ``ARM`` takes effect in the core cycle that
+begins with the ``csr_clk`` edge on which ``bvalid`` rises, and a read accepted after that edge sees it.
+``CHANNEL`` reads 0 while no channel is held, and ``PACKET`` keeps the last packet's settings after it
+ends; both follow the core reset, not the CSR reset.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +345,8 @@ The slave holds one write address, one write data and one read address at a time
 together. The write takes place on the ``csr_clk`` edge after both are held, and ``bvalid`` rises with
 it; the holding registers empty when B is accepted. ``arready`` is high while no read is held; the data
 is taken on the edge that accepts AR and ``rvalid`` rises with it. Responses are OKAY (0) or SLVERR (2).
+``bresp``, ``rresp`` and ``rdata``, like ``llr_tdata``, ``llr_tuser`` and ``llr_tlast``, are meaningful
+only while their valid is high.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -358,7 +377,9 @@ Resets
 
 ``rst_n`` resets the core and ``csr_rst_n`` the CSRs. Each is asserted asynchronously and released
 through its own synchronizer, and the block leaves reset on the third rising edge of its clock after the
-port rises (``csr_clk`` edges for the CSR reset). In test mode the synchronizers are bypassed.
+port rises (``csr_clk`` edges for the CSR reset). Ready outputs stay low until then. In test mode the
+synchronizers are bypassed, and each domain leaves reset on the first edge of its clock after the port
+rises.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ module banian_msd (
   output logic [15:0]  scan_out
 );
 
-  localparam int NUM_BRANCHES = 4;
+  localparam int NUM_BRANCHES = 2;
 
   // clocks and resets
   logic         csr_phase_q;

@@ -141,7 +141,7 @@ module msd_det_context #(
   assign middle_r23 = middle_record[R23 +: 24];
   assign middle_r03 = middle_record[R03 +: 24];
 
-  // stages 25 to 32
+  // stages 25 on
   msd_det_hold #(
     .WIDTH(33)
   ) u_end (
