@@ -52,9 +52,7 @@ module banian_msd (
   // clocks and resets
   logic         csr_phase_q;
   logic         csr_clk;
-  logic         rst_async_n;
   logic         rst;
-  logic         csr_rst_async_n;
   logic         csr_rst;
 
   // CSRs
@@ -134,11 +132,14 @@ module banian_msd (
     .gclk(csr_clk)
   );
 
+  // Ready and valid outputs are gated by the reset ports themselves rather than by the synchronizers'
+  // first stages. A port-to-port path is the shortest that can meet the 1 ns reset bound less the 900 ps
+  // AXI4-Lite output budget, and the outputs still fall the moment a reset asserts.
   msd_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_async_n(rst_async_n),
+    .rst_async_n(),
     .rst(rst)
   );
 
@@ -146,14 +147,14 @@ module banian_msd (
     .clk(csr_clk),
     .rst_n_in(csr_rst_n),
     .test_mode(test_mode),
-    .rst_async_n(csr_rst_async_n),
+    .rst_async_n(),
     .rst(csr_rst)
   );
 
   msd_csr u_csr (
     .csr_clk(csr_clk),
     .csr_rst(csr_rst),
-    .csr_rst_async_n(csr_rst_async_n),
+    .csr_rst_async_n(csr_rst_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -189,7 +190,7 @@ module banian_msd (
   msd_chest_in u_chest_in (
     .clk(clk),
     .rst(rst),
-    .rst_async_n(rst_async_n),
+    .rst_async_n(rst_n),
     .scan_en(scan_en),
     .chest_tdata(chest_tdata),
     .chest_tuser(chest_tuser),
@@ -264,7 +265,7 @@ module banian_msd (
   msd_packet_ctrl u_packet (
     .clk(clk),
     .rst(rst),
-    .rst_async_n(rst_async_n),
+    .rst_async_n(rst_n),
     .csr_rst(csr_rst),
     .rxv_tuser(rxv_tuser),
     .rxv_tlast(rxv_tlast),
@@ -328,7 +329,7 @@ module banian_msd (
   msd_llr_out u_llr_out (
     .clk(clk),
     .rst(rst),
-    .rst_async_n(rst_async_n),
+    .rst_async_n(rst_n),
     .scan_en(scan_en),
     .reserve(issue),
     .credit_ok(credit_ok),

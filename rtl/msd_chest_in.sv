@@ -75,7 +75,7 @@ module msd_chest_in (
   logic [3:0]  column_gclk;
   logic [95:0] column_q [4];
 
-  // The port stays closed while rst is high too. rst_async_n rises one edge before rst falls, and a beat
+  // The port stays closed while rst is high too. rst_async_n rises before rst falls, and a beat
   // taken on that edge would be lost in the reset.
   assign chest_tready = rst_async_n & ~rst & (ready_q | (state_q == EMPTY & ~beat_q));
   assign handshake = chest_tvalid & chest_tready;

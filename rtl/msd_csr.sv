@@ -91,7 +91,7 @@ module msd_csr (
   logic [2:0]  read_index;
   logic [31:0] read_value;
 
-  // Ready stays low while csr_rst is high as well. The synchronizer releases csr_rst_async_n one edge
+  // Ready stays low while csr_rst is high as well. csr_rst_async_n is released
   // before csr_rst, and a transfer accepted on that edge would be wiped by the reset.
   assign port_open = csr_rst_async_n & ~csr_rst;
 
