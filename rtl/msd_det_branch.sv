@@ -1,28 +1,30 @@
 // One candidate branch: layers 2, 1 and 0 are cancelled, scaled by their reciprocal and sliced, and the
 // squared distance of all four layers is summed and multiplied by the LLR scale. Layer 2 comes from the
 // shared W2 and the direction terms of G23. A bank of four 12x7 multipliers forms the R products, and a
-// pair of 21x13 multipliers the reciprocal products, the squares and the scale product. Both are shared
-// by stage as below. The stages that use one unit differ modulo 8, so, with issues a whole number of
-// frames apart, two tones never meet on it.
+// pair of 21x13 multipliers the reciprocal products and the squares. Both are shared by stage as below.
+// The stages that use one unit differ modulo 8, so, with issues a whole number of frames apart, two tones
+// never meet on it. The wide pair forms four partial products on the halves of both operands and sums
+// them in the next stage. The scale product has its own multiplier, also split in four.
 //
 //   stage  bank      adders                  wide pair
-//   11               s2 = W2 - 2 G23 delta
-//   12     R33 c3    slice layer 2
-//   13     R12 c2    e3
-//   14               z1                      e3 squared
-//   15               energy                  z1 rinv1
-//   16     R02 c2    slice layer 1, z2
-//   17     R01 c1    W0
-//   18     R11 c1    z0
-//   19     R22 c2    e1                      z0 rinv0
-//   20               slice layer 0, e2       e1 squared
-//   21               energy                  e2 squared
-//   22     R00 c0    energy
-//   23               e0
-//   24                                       e0 squared
-//   25               distance
-//   26                                       distance times scale
-//   27               scaled distance
+//   12               s2 = W2 - 2 G23 delta
+//   13     R33 c3    slice layer 2
+//   14     R12 c2    e3
+//   15               z1                      e3 squared
+//   16                                       z1 rinv1
+//   17     R22 c2    z2, energy
+//   18     R02 c2    slice layer 1, e2
+//   19     R01 c1    W0                      e2 squared
+//   20     R11 c1    z0
+//   21               e1, energy              z0 rinv0
+//   22                                       e1 squared
+//   23               slice layer 0
+//   24     R00 c0    energy
+//   25               e0
+//   26                                       e0 squared
+//   28               distance
+//   29               distance times scale
+//   30               scaled distance
 module msd_det_branch #(
   parameter int OFFSET_I = 0,
   parameter int OFFSET_Q = 0
@@ -64,7 +66,7 @@ module msd_det_branch #(
   output logic [47:0]         bits
 );
 
-  logic [27:9]        stage;
+  logic [30:9]        stage;
   logic signed [6:0]  c3_re;
   logic signed [6:0]  c3_im;
   logic               valid_first;
@@ -85,6 +87,7 @@ module msd_det_branch #(
   logic signed [6:0]  c2_re;
   logic signed [6:0]  c2_im;
   logic [11:0]        bits2_first;
+  logic [11:0]        bits2_middle;
   logic [11:0]        bits2_late;
 
   logic signed [6:0]  bank_a_re;
@@ -111,8 +114,8 @@ module msd_det_branch #(
   logic signed [20:0] w0_re;
   logic signed [20:0] w0_im;
 
-  logic signed [20:0] e_base_re;
-  logic signed [20:0] e_base_im;
+  logic signed [21:0] e_base_re;
+  logic signed [21:0] e_base_im;
   logic signed [21:0] e_re;
   logic signed [21:0] e_im;
   logic signed [11:0] e_round_re;
@@ -123,8 +126,14 @@ module msd_det_branch #(
   logic signed [20:0] wide_a_im;
   logic signed [12:0] wide_b_re;
   logic signed [12:0] wide_b_im;
-  logic signed [33:0] wide_re;
-  logic signed [33:0] wide_im;
+  logic signed [16:0] wide_high_high [2];
+  logic signed [18:0] wide_high_low [2];
+  logic signed [16:0] wide_low_high [2];
+  logic [16:0]        wide_low_low [2];
+  logic signed [33:0] wide_sum [2];
+  logic signed [33:0] wide_sum_re;
+  logic signed [33:0] wide_sum_im;
+  logic [15:0]        scale_part [4];
 
   logic [2:0]         slice_const;
   logic signed [6:0]  c_next_re;
@@ -138,7 +147,7 @@ module msd_det_branch #(
   logic signed [6:0]  c0_im;
   logic [11:0]        bits0;
 
-  logic [25:0]        square_sum;
+
   logic [25:0]        energy_base;
   logic [25:0]        energy_sum;
   logic [25:0]        energy;
@@ -174,7 +183,7 @@ module msd_det_branch #(
     if (rst) begin
       stage <= '0;
     end else begin
-      stage <= {stage[26:9], entry};
+      stage <= {stage[29:9], entry};
     end
   end
 
@@ -191,7 +200,7 @@ module msd_det_branch #(
   ) u_first (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[9]),
+    .load(stage[10]),
     .d({bits3_next, point_valid, point_im, point_re}),
     .q({bits3_first, valid_first, c3_im, c3_re})
   );
@@ -232,7 +241,7 @@ module msd_det_branch #(
   ) u_layer2 (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[12]),
+    .load(stage[13]),
     .d({bits2_next, c2_next_im, c2_next_re}),
     .q({bits2_first, c2_im, c2_re})
   );
@@ -240,25 +249,21 @@ module msd_det_branch #(
   // R products, with the points set up a stage early
   always_ff @(posedge clk) begin
     case (1'b1)
-      stage[11]: begin
+      stage[12]: begin
         bank_a_re <= c3_re;
         bank_a_im <= c3_im;
       end
-      stage[12]: begin
+      stage[13]: begin
         bank_a_re <= c2_next_re;
         bank_a_im <= c2_next_im;
       end
-      stage[16]: begin
+      stage[18], stage[23]: begin
         bank_a_re <= c_next_re;
         bank_a_im <= c_next_im;
       end
-      stage[17]: begin
+      stage[19]: begin
         bank_a_re <= c1_re;
         bank_a_im <= c1_im;
-      end
-      stage[21]: begin
-        bank_a_re <= c0_re;
-        bank_a_im <= c0_im;
       end
       default: begin
         bank_a_re <= c2_re;
@@ -269,17 +274,17 @@ module msd_det_branch #(
 
   always_ff @(posedge clk) begin
     case (1'b1)
-      stage[15]: begin
-        bank_b_re <= c2_re;
-        bank_b_im <= c2_im;
+      stage[13]: begin
+        bank_b_re <= c2_next_re;
+        bank_b_im <= c2_next_im;
       end
-      stage[16]: begin
+      stage[18]: begin
         bank_b_re <= c_next_re;
         bank_b_im <= c_next_im;
       end
       default: begin
-        bank_b_re <= c2_next_re;
-        bank_b_im <= c2_next_im;
+        bank_b_re <= c2_re;
+        bank_b_im <= c2_im;
       end
     endcase
   end
@@ -294,16 +299,16 @@ module msd_det_branch #(
   assign product_re = 21'(m0) - 21'(m1);
   assign product_im = 21'(m2) + 21'(m3);
 
-  // cancellation of layers 1 (stage 14) and 0 (stage 18)
-  assign z_next_re = (stage[14] ? z1_base_re + 21'(offset_re) : w0_re) - product_re;
-  assign z_next_im = (stage[14] ? z1_base_im + 21'(offset_im) : w0_im) - product_im;
+  // cancellation of layers 1 (stage 15) and 0 (stage 20)
+  assign z_next_re = (stage[15] ? z1_base_re + 21'(offset_re) : w0_re) - product_re;
+  assign z_next_im = (stage[15] ? z1_base_im + 21'(offset_im) : w0_im) - product_im;
 
   msd_det_hold #(
     .WIDTH(42)
   ) u_z1 (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[14]),
+    .load(stage[15]),
     .d({z_next_im, z_next_re}),
     .q({z1_im, z1_re})
   );
@@ -313,7 +318,7 @@ module msd_det_branch #(
   ) u_z0 (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[18]),
+    .load(stage[20]),
     .d({z_next_im, z_next_re}),
     .q({z0_im, z0_re})
   );
@@ -321,40 +326,53 @@ module msd_det_branch #(
   assign z2_next_re = z2_base_re + 21'(offset_re);
   assign z2_next_im = z2_base_im + 21'(offset_im);
 
+  msd_det_hold #(
+    .WIDTH(42)
+  ) u_z2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(stage[17]),
+    .d({z2_next_im, z2_next_re}),
+    .q({z2_im, z2_re})
+  );
+
   always_ff @(posedge clk) begin
     w0_re <= z0_base_re + 21'(offset_re) - product_re;
     w0_im <= z0_base_im + 21'(offset_im) - product_im;
   end
 
-  // errors e_k = z_k - R_kk c_k, rounded to S(12,4)
-  always_comb begin
+  // Errors e_k = z_k - R_kk c_k, rounded to S(12,4). The z_k and the rounding half are set up a stage
+  // early, so that only the product is subtracted.
+  always_ff @(posedge clk) begin
     case (1'b1)
       stage[13]: begin
-        e_base_re = 21'(u3_re);
-        e_base_im = 21'(u3_im);
+        e_base_re <= 22'(u3_re) + 22'sd8;
+        e_base_im <= 22'(u3_im) + 22'sd8;
       end
-      stage[19]: begin
-        e_base_re = z1_re;
-        e_base_im = z1_im;
+      stage[17]: begin
+        e_base_re <= 22'(z2_next_re) + 22'sd8;
+        e_base_im <= 22'(z2_next_im) + 22'sd8;
       end
       stage[20]: begin
-        e_base_re = z2_re;
-        e_base_im = z2_im;
+        e_base_re <= 22'(z1_re) + 22'sd8;
+        e_base_im <= 22'(z1_im) + 22'sd8;
       end
       default: begin
-        e_base_re = z0_re;
-        e_base_im = z0_im;
+        e_base_re <= 22'(z0_re) + 22'sd8;
+        e_base_im <= 22'(z0_im) + 22'sd8;
       end
     endcase
   end
 
-  assign e_re = 22'(e_base_re) - 22'(m0) + 22'sd8;
-  assign e_im = 22'(e_base_im) - 22'(m1) + 22'sd8;
+  assign e_re = e_base_re - 22'(m0);
+  assign e_im = e_base_im - 22'(m1);
   assign e_round_re = saturate(e_re);
   assign e_round_im = saturate(e_im);
 
   // wide pair
-  assign wide_z = stage[14] | stage[18];
+  always_ff @(posedge clk) begin
+    wide_z <= stage[14] | stage[19];
+  end
 
   always_ff @(posedge clk) begin
     if (wide_z) begin
@@ -362,11 +380,6 @@ module msd_det_branch #(
       wide_a_im <= z_next_im;
       wide_b_re <= {1'b0, wide_rinv};
       wide_b_im <= {1'b0, wide_rinv};
-    end else if (stage[25]) begin
-      wide_a_re <= 21'(distance_next);
-      wide_a_im <= 21'(distance_next);
-      wide_b_re <= {1'b0, end_scale[11:0]};
-      wide_b_im <= {9'd0, end_scale[15:12]};
     end else begin
       wide_a_re <= 21'(e_round_re);
       wide_a_im <= 21'(e_round_im);
@@ -375,23 +388,41 @@ module msd_det_branch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    wide_re <= wide_a_re * wide_b_re;
-    wide_im <= wide_a_im * wide_b_im;
+  // The left operand splits at bit 10 and the right one at bit 7, the lower halves unsigned.
+  for (genvar p = 0; p < 2; p++) begin : gen_wide
+    logic signed [20:0] left;
+    logic signed [12:0] right;
+
+    assign left = (p == 0) ? wide_a_re : wide_a_im;
+    assign right = (p == 0) ? wide_b_re : wide_b_im;
+
+    always_ff @(posedge clk) begin
+      wide_high_high[p] <= $signed(left[20:10]) * $signed(right[12:7]);
+      wide_high_low[p] <= $signed(left[20:10]) * $signed({1'b0, right[6:0]});
+      wide_low_high[p] <= $signed({1'b0, left[9:0]}) * $signed(right[12:7]);
+      wide_low_low[p] <= left[9:0] * right[6:0];
+    end
+
+    always_ff @(posedge clk) begin
+      wide_sum[p] <= (34'(wide_high_high[p]) <<< 17) + (34'(wide_high_low[p]) <<< 10) + (34'(wide_low_high[p]) <<< 7) + 34'(wide_low_low[p]);
+    end
   end
 
-  // slicing of layers 1 (stage 16) and 0 (stage 20)
-  assign slice_const = stage[16] ? middle_const : late_const;
+  assign wide_sum_re = wide_sum[0];
+  assign wide_sum_im = wide_sum[1];
+
+  // slicing of layers 1 (stage 18) and 0 (stage 23)
+  assign slice_const = late_const;
 
   msd_det_slice u_slice_re (
-    .value(wide_re),
+    .value(wide_sum_re),
     .constellation(slice_const),
     .quadrature(1'b0),
     .level(c_next_re)
   );
 
   msd_det_slice u_slice_im (
-    .value(wide_im),
+    .value(wide_sum_im),
     .constellation(slice_const),
     .quadrature(1'b1),
     .level(c_next_im)
@@ -405,46 +436,53 @@ module msd_det_branch #(
   );
 
   msd_det_hold #(
-    .WIDTH(68)
+    .WIDTH(38)
   ) u_layer1 (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[16]),
-    .d({z2_next_im, z2_next_re, bits_next, c_next_im, c_next_re}),
-    .q({z2_im, z2_re, bits1_first, c1_im, c1_re})
+    .load(stage[18]),
+    .d({bits2_first, bits_next, c_next_im, c_next_re}),
+    .q({bits2_middle, bits1_first, c1_im, c1_re})
   );
 
   msd_det_hold #(
-    .WIDTH(38)
+    .WIDTH(26)
   ) u_layer0 (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[20]),
-    .d({bits2_first, bits_next, c_next_im, c_next_re}),
-    .q({bits2_late, bits0, c0_im, c0_re})
+    .load(stage[23]),
+    .d({bits_next, c_next_im, c_next_re}),
+    .q({bits0, c0_im, c0_re})
   );
 
-  // energy: e3 squared in stage 15, e1 in 21, e2 in 22, e0 in 25, with the rounding half first
-  assign square_sum = 26'(wide_re) + 26'(wide_im);
-
-  always_comb begin
+  // energy: e3 squared in stage 17, e2 in 21, e1 in 24, e0 in 28, with the rounding half first
+  always_ff @(posedge clk) begin
     case (1'b1)
-      stage[15]: energy_base = 26'd8;
-      stage[25]: energy_base = energy_all;
-      default: energy_base = energy;
+      stage[16]: energy_base <= 26'd8;
+      stage[27]: energy_base <= energy_all;
+      default: energy_base <= energy;
     endcase
   end
 
-  assign energy_sum = energy_base + square_sum;
+  assign energy_sum = energy_base + 26'(wide_sum_re) + 26'(wide_sum_im);
   assign distance_next = (|energy_sum[25:20]) ? 16'hFFFF : energy_sum[19:4];
-  assign scaled_next = 32'(wide_re[27:0]) + {wide_im[19:0], 12'd0};
+
+  // scale product in stage 29 on the byte halves of the distance and the scale
+  always_ff @(posedge clk) begin
+    scale_part[0] <= distance[7:0] * end_scale[7:0];
+    scale_part[1] <= distance[7:0] * end_scale[15:8];
+    scale_part[2] <= distance[15:8] * end_scale[7:0];
+    scale_part[3] <= distance[15:8] * end_scale[15:8];
+  end
+
+  assign scaled_next = 32'(scale_part[0]) + (32'(scale_part[1]) << 8) + (32'(scale_part[2]) << 8) + (32'(scale_part[3]) << 16);
 
   msd_det_hold #(
     .WIDTH(26)
   ) u_energy (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[15] | stage[21]),
+    .load(stage[17] | stage[21]),
     .d(energy_sum),
     .q(energy)
   );
@@ -454,7 +492,7 @@ module msd_det_branch #(
   ) u_energy_all (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[22]),
+    .load(stage[24]),
     .d(energy_sum),
     .q(energy_all)
   );
@@ -465,29 +503,29 @@ module msd_det_branch #(
   ) u_first_middle (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[17]),
+    .load(stage[18]),
     .d({bits3_first, valid_first}),
     .q({bits3_middle, valid_middle})
   );
 
   msd_det_hold #(
-    .WIDTH(12)
-  ) u_layer1_late (
+    .WIDTH(37)
+  ) u_late (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[24]),
-    .d(bits1_first),
-    .q(bits1_late)
+    .load(stage[26]),
+    .d({bits3_middle, valid_middle, bits2_middle, bits1_first}),
+    .q({bits3_late, valid, bits2_late, bits1_late})
   );
 
   msd_det_hold #(
-    .WIDTH(29)
+    .WIDTH(16)
   ) u_distance (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[25]),
-    .d({bits3_middle, valid_middle, distance_next}),
-    .q({bits3_late, valid, distance})
+    .load(stage[28]),
+    .d(distance_next),
+    .q(distance)
   );
 
   msd_det_hold #(
@@ -495,7 +533,7 @@ module msd_det_branch #(
   ) u_scaled (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[27]),
+    .load(stage[30]),
     .d(scaled_next),
     .q(scaled)
   );

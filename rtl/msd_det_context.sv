@@ -34,6 +34,7 @@ module msd_det_context #(
   output logic [23:0]  middle_r03,
 
   output logic [2:0]   late_const,
+  output logic [23:0]  late_r03,
 
   output logic [2:0]   end_const,
   output logic [15:0]  end_scale,
@@ -141,6 +142,9 @@ module msd_det_context #(
   assign middle_r23 = middle_record[R23 +: 24];
   assign middle_r03 = middle_record[R03 +: 24];
 
+  // stages 17 to 24
+  assign late_r03 = late_record[R03 +: 24];
+
   // stages 25 on
   msd_det_hold #(
     .WIDTH(33)
@@ -154,24 +158,24 @@ module msd_det_context #(
 
   // Operands of the branches' R products, set up in the stage before each product
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
+    if (stage[12]) begin
       bank_ra <= middle_record[RDIAG + 36 +: 12];
       bank_rb <= middle_record[RDIAG + 36 +: 12];
-    end else if (stage[12]) begin
+    end else if (stage[13]) begin
       bank_ra <= middle_record[R12 +: 12];
       bank_rb <= middle_record[R12 + 12 +: 12];
-    end else if (stage[15]) begin
-      bank_ra <= middle_record[R02 +: 12];
-      bank_rb <= middle_record[R02 + 12 +: 12];
     end else if (stage[16]) begin
-      bank_ra <= middle_record[R01 +: 12];
-      bank_rb <= middle_record[R01 + 12 +: 12];
+      bank_ra <= middle_record[RDIAG + 24 +: 12];
+      bank_rb <= middle_record[RDIAG + 24 +: 12];
     end else if (stage[17]) begin
+      bank_ra <= late_record[R02 +: 12];
+      bank_rb <= late_record[R02 + 12 +: 12];
+    end else if (stage[18]) begin
+      bank_ra <= late_record[R01 +: 12];
+      bank_rb <= late_record[R01 + 12 +: 12];
+    end else if (stage[19]) begin
       bank_ra <= late_record[RDIAG + 12 +: 12];
       bank_rb <= late_record[RDIAG + 12 +: 12];
-    end else if (stage[18]) begin
-      bank_ra <= late_record[RDIAG + 24 +: 12];
-      bank_rb <= late_record[RDIAG + 24 +: 12];
     end else begin
       bank_ra <= late_record[RDIAG +: 12];
       bank_rb <= late_record[RDIAG +: 12];
@@ -179,6 +183,6 @@ module msd_det_context #(
   end
 
   // reciprocal of the branches' wide products
-  assign wide_rinv = stage[14] ? middle_record[RINV + 12 +: 12] : late_record[RINV +: 12];
+  assign wide_rinv = stage[15] ? middle_record[RINV + 12 +: 12] : late_record[RINV +: 12];
 
 endmodule

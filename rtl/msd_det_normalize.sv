@@ -1,10 +1,11 @@
 // Normalization u_k = y_k / K of the rotated vector. One multiplier takes the eight components in turn,
-// I before Q and layer 3 first, with the rounding half added in its product. The latest component is also
-// passed on unheld, where the reciprocal products of the candidate list take it.
+// I before Q and layer 3 first. It forms two partial products on the halves of 1/K, which the next stage
+// adds with the rounding half. The latest component is also passed on unheld, where the reciprocal
+// products of the candidate list take it.
 module msd_det_normalize (
   input  logic                clk,
   input  logic                scan_en,
-  input  logic [13:4]         stage,
+  input  logic [13:3]         stage,
   input  logic [2:0]          front_const,
   input  logic signed [13:0]  y_component,
   output logic signed [19:0]  u_now,
@@ -20,6 +21,8 @@ module msd_det_normalize (
 
   logic [15:0]        inverse_table;
   logic [15:0]        inverse;
+  logic signed [22:0] part_high;
+  logic signed [22:0] part_low;
   logic signed [31:0] product;
 
   // 1/K, U(16,10), for BPSK to 4096-QAM
@@ -40,12 +43,17 @@ module msd_det_normalize (
   ) u_inverse (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[4]),
+    .load(stage[3]),
     .d(inverse_table),
     .q(inverse)
   );
 
-  assign product = y_component * $signed({1'b0, inverse}) + 32'sd1024;
+  always_ff @(posedge clk) begin
+    part_high <= y_component * $signed({1'b0, inverse[15:8]});
+    part_low <= y_component * $signed({1'b0, inverse[7:0]});
+  end
+
+  assign product = (32'(part_high) <<< 8) + 32'(part_low) + 32'sd1024;
 
   // |y| * 1/K stays below 2^30, so the 20-bit saturation never acts.
   always_ff @(posedge clk) begin

@@ -8,7 +8,7 @@ module msd_det_select #(
 ) (
   input  logic                              clk,
   input  logic                              scan_en,
-  input  logic [30:26]                      stage,
+  input  logic [33:29]                      stage,
 
   input  logic [NUM_BRANCHES-1:0]           valid,
   input  logic [NUM_BRANCHES-1:0][15:0]     distance,
@@ -44,6 +44,9 @@ module msd_det_select #(
   logic [31:0]                               best_scaled;
   logic [NUM_BRANCHES-1:0][31:0]             margin_next;
   logic [NUM_BRANCHES-1:0][31:0]             margin;
+  logic [2:0]                                tone_const;
+  logic [4:0]                                tone_user;
+  logic                                      tone_last;
 
   logic [NUM_BRANCHES-1:0][5:0]              favour_zero;
   logic [NUM_BRANCHES-1:0][5:0]              favour_one;
@@ -57,7 +60,7 @@ module msd_det_select #(
     return 6'(value[16:12]) + 6'(carry);
   endfunction
 
-  // Pairwise ranking in stage 26: x beats y when it is valid and y is not, or both are alike and
+  // Pairwise ranking in stage 29: x beats y when it is valid and y is not, or both are alike and
   // D_x <= D_y, so the lower index wins a tie.
   always_comb begin
     int p;
@@ -75,7 +78,7 @@ module msd_det_select #(
   ) u_rank (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[26]),
+    .load(stage[29]),
     .d({valid, pair_next}),
     .q({ranked_valid, pair_beats})
   );
@@ -93,7 +96,7 @@ module msd_det_select #(
     end
   end
 
-  // least distance of all in stage 27
+  // least distance of all in stage 30
   always_comb begin
     for (int x = 0; x < NUM_BRANCHES; x++) begin
       best_next[x] = 1'b1;
@@ -109,7 +112,7 @@ module msd_det_select #(
     best <= best_next;
   end
 
-  // Per bit in stage 28: g's bit, and the best valid branch whose bit differs from it.
+  // Per bit in stage 31: g's bit, and the best valid branch whose bit differs from it.
   for (genvar b = 0; b < 48; b++) begin : gen_bit
     logic [NUM_BRANCHES-1:0] other;
 
@@ -138,7 +141,7 @@ module msd_det_select #(
     end
   end
 
-  // P_g in stage 28, margin P_x - P_g in stage 29
+  // P_g in stage 31, margin P_x - P_g in stage 32
   always_comb begin
     best_scaled_next = '0;
     for (int x = 0; x < NUM_BRANCHES; x++) begin
@@ -151,7 +154,7 @@ module msd_det_select #(
   ) u_best_scaled (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[28]),
+    .load(stage[31]),
     .d(best_scaled_next),
     .q(best_scaled)
   );
@@ -183,29 +186,30 @@ module msd_det_select #(
   ) u_counter (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[28]),
+    .load(stage[31]),
     .d({stream_best_bit, stream_counter}),
     .q({best_bit, counter})
   );
 
+  // The tone's settings are taken along here, because the context holds them only through stage 32.
   msd_det_hold #(
-    .WIDTH(32 * NUM_BRANCHES)
+    .WIDTH(32 * NUM_BRANCHES + 9)
   ) u_margin (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[29]),
-    .d(margin_next),
-    .q(margin)
+    .load(stage[32]),
+    .d({end_last, end_user, end_const, margin_next}),
+    .q({tone_last, tone_user, tone_const, margin})
   );
 
-  // LLRs in stage 30. With g's bit 0 the LLR is rnd(P_x - P_g, 12), else rnd(P_g - P_x, 12), both
+  // LLRs in stage 33. With g's bit 0 the LLR is rnd(P_x - P_g, 12), else rnd(P_g - P_x, 12), both
   // clipped to 31 in size; a bit that no valid branch contradicts is +-31. LLRs past nb stay 0.
   for (genvar x = 0; x < NUM_BRANCHES; x++) begin : gen_value
     assign favour_zero[x] = rounded(margin[x], margin[x][11]);
     assign favour_one[x] = -rounded(margin[x], margin[x][11] & (|margin[x][10:0]));
   end
 
-  assign bit_count = (end_const == 3'd0) ? 4'd1 : {end_const, 1'b0};
+  assign bit_count = (tone_const == 3'd0) ? 4'd1 : {tone_const, 1'b0};
 
   for (genvar b = 0; b < 48; b++) begin : gen_llr
     always_comb begin
@@ -229,8 +233,8 @@ module msd_det_select #(
   ) u_out (
     .clk(clk),
     .scan_en(scan_en),
-    .load(stage[30]),
-    .d({end_last, end_user, out_next}),
+    .load(stage[33]),
+    .d({tone_last, tone_user, out_next}),
     .q({out_last, out_user, out_llr})
   );
 

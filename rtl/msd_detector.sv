@@ -28,7 +28,7 @@ module msd_detector #(
   output logic         out_last
 );
 
-  localparam int DETECT_LATENCY = 31;
+  localparam int DETECT_LATENCY = 34;
   localparam int OFFSET_I [8] = '{0, 1, 0, 1, -1, 0, -1, 1};
   localparam int OFFSET_Q [8] = '{0, 0, 1, 1, 0, -1, 1, -1};
 
@@ -43,6 +43,7 @@ module msd_detector #(
   logic [23:0]         middle_r23;
   logic [23:0]         middle_r03;
   logic [2:0]          late_const;
+  logic [23:0]         late_r03;
   logic [2:0]          end_const;
   logic [15:0]         end_scale;
   logic [7:0]          end_order;
@@ -109,6 +110,7 @@ module msd_detector #(
     .middle_r23(middle_r23),
     .middle_r03(middle_r03),
     .late_const(late_const),
+    .late_r03(late_r03),
     .end_const(end_const),
     .end_scale(end_scale),
     .end_order(end_order),
@@ -121,8 +123,7 @@ module msd_detector #(
 
   msd_det_rotate u_rotate (
     .clk(clk),
-    .scan_en(scan_en),
-    .stage(stage[10:1]),
+    .stage(stage[7:1]),
     .issue_x(issue_x),
     .ctx_q(ctx_q),
     .y_component(y_component)
@@ -131,7 +132,7 @@ module msd_detector #(
   msd_det_normalize u_normalize (
     .clk(clk),
     .scan_en(scan_en),
-    .stage(stage[13:4]),
+    .stage(stage[13:3]),
     .front_const(front_const),
     .y_component(y_component),
     .u_now(u_now),
@@ -150,7 +151,7 @@ module msd_detector #(
   ) u_candidates (
     .clk(clk),
     .scan_en(scan_en),
-    .stage(stage[16:4]),
+    .stage(stage[17:4]),
     .front_const(front_const),
     .front_rinv2(front_rinv2),
     .front_rinv3(front_rinv3),
@@ -158,6 +159,7 @@ module msd_detector #(
     .middle_r13(middle_r13),
     .middle_r23(middle_r23),
     .middle_r03(middle_r03),
+    .late_r03(late_r03),
     .u_now(u_now),
     .u2_re(u2_re),
     .u2_im(u2_im),
@@ -226,7 +228,7 @@ module msd_detector #(
   ) u_select (
     .clk(clk),
     .scan_en(scan_en),
-    .stage(stage[30:26]),
+    .stage(stage[33:29]),
     .valid(branch_valid),
     .distance(branch_distance),
     .scaled(branch_scaled),

@@ -1,10 +1,10 @@
 // Sorted QR engine: one 4x4 channel matrix in, Q, R, the reciprocal diagonals and the order out
 //
-// A tone moves through seven slots of 16 cycles each. All slots advance together at phase 15, and
+// A tone moves through eight slots of 16 cycles each. All slots advance together at phase 15, and
 // the shared units (norms, argmin, reciprocal square root, normalization and two projection lanes)
 // follow a fixed schedule within the frame, so several tones are in flight and one leaves every 16
 // cycles. The working columns rotate by one row every cycle, which lets every row-serial unit read
-// and write one fixed position. When the finished tone in slot 6 has not been taken by phase 15, the
+// and write one fixed position. When the finished tone in slot 7 has not been taken by phase 15, the
 // whole engine stops until it is, so an accepted matrix always has room up to the output.
 module msd_qr_engine (
   input  logic         clk,
@@ -26,28 +26,41 @@ module msd_qr_engine (
 );
 
   // Schedule in cycles after a matrix enters slot 0; slot s holds the tone in cycles 16s to 16s+15.
-  // Layer k takes its least norm at rsqrt_time(k), normalizes four cycles later, and its remaining
-  // columns (in rising index order, by rank) start on a projection lane at the lane times.
-  localparam int SLOTS = 7;
+  // Layer k takes its least norm at rsqrt_time(k), normalizes five cycles later, and its remaining
+  // columns (in rising index order, by rank) start on a projection lane at the lane times. The ops of
+  // one lane start at least four cycles apart modulo 16, and so do the norms that meet in one argmin.
+  localparam int SLOTS = 8;
   localparam int LAST = SLOTS - 1;
-  localparam logic [31:0] RSQRT_TIMES = {8'd93, 8'd72, 8'd47, 8'd18};
-  localparam logic [47:0] LANE_TIMES = {8'd78, 8'd57, 8'd53, 8'd32, 8'd28, 8'd24};
-  localparam logic [11:0] LANE_LAYERS = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
-  localparam logic [11:0] LANE_RANKS = {2'd0, 2'd1, 2'd0, 2'd2, 2'd1, 2'd0};
+  localparam logic [31:0] RSQRT_TIMES = {8'd111, 8'd85, 8'd55, 8'd19};
+  localparam logic [47:0] LANE_TIMES = {8'd93, 8'd65, 8'd37, 8'd67, 8'd31, 8'd27};
+  localparam logic [11:0] LANE_LAYERS = {2'd2, 2'd1, 2'd0, 2'd1, 2'd0, 2'd0};
+  localparam logic [11:0] LANE_RANKS = {2'd0, 2'd0, 2'd2, 2'd1, 2'd1, 2'd0};
+  localparam logic [17:0] LANE_ENTRIES = {3'd5, 3'd3, 3'd2, 3'd4, 3'd1, 3'd0};
   localparam logic [11:0] PAIR_ROWS = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [11:0] PAIR_COLUMNS = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
-  localparam int DONE_PHASE = int'(RSQRT_TIMES[31:24]) + 7 - 16 * LAST;
+
+  // unit latencies in cycles
+  localparam int INPUT_COMPARE = 6;
+  localparam int RSQRT_YQ = 5;
+  localparam int RSQRT_DIAGONAL = 7;
+  localparam int NORMALIZE_WRITE = 2;
+  localparam int LANE_UPDATE = 7;
+  localparam int LANE_ENTRY = 7;
+  localparam int LANE_WRITE = 10;
+  localparam int LANE_NORM = 17;
+  localparam int DONE_PHASE = int'(RSQRT_TIMES[31:24]) + RSQRT_YQ + NORMALIZE_WRITE + 2 - 16 * LAST;
 
   function automatic int rsqrt_time(int layer);
     return int'(RSQRT_TIMES[8 * layer +: 8]);
   endfunction
 
   function automatic int normalize_time(int layer);
-    return rsqrt_time(layer) + 4;
+    return rsqrt_time(layer) + RSQRT_YQ;
   endfunction
 
   // Projection ops 0 to 2 run on lane 0 and ops 3 to 5 on lane 1. Op x is the column of rank
-  // LANE_RANKS[x] of layer LANE_LAYERS[x], and its R entry is number x (in layer and rank order).
+  // LANE_RANKS[x] of layer LANE_LAYERS[x], and its R entry is number LANE_ENTRIES[x] (in layer and
+  // rank order).
   function automatic int lane_time(int lane, int op);
     return int'(LANE_TIMES[8 * (3 * lane + op) +: 8]);
   endfunction
@@ -58,6 +71,10 @@ module msd_qr_engine (
 
   function automatic int lane_rank(int lane, int op);
     return int'(LANE_RANKS[2 * (3 * lane + op) +: 2]);
+  endfunction
+
+  function automatic int lane_entry(int lane, int op);
+    return int'(LANE_ENTRIES[3 * (3 * lane + op) +: 3]);
   endfunction
 
   function automatic int entry_base(int layer);
@@ -110,6 +127,7 @@ module msd_qr_engine (
 
   // frame control
   logic [3:0]       phase;
+  logic [15:0]      phase_hot;
   logic             run;
   logic             advance;
   logic [SLOTS-1:0] slot_valid;
@@ -117,7 +135,7 @@ module msd_qr_engine (
   logic [3:0]       phase_next;
   logic             last_valid_next;
 
-  assign advance = run && phase == 4'd15;
+  assign advance = run && phase_hot[15];
   assign h_ready = !rst && advance;
   assign out_valid = !rst && slot_valid[LAST] && phase >= 4'(DONE_PHASE);
   assign out_taken = out_valid && out_ready;
@@ -127,10 +145,12 @@ module msd_qr_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 4'd0;
+      phase_hot <= 16'd1;
       run <= 1'b1;
       slot_valid <= '0;
     end else begin
       phase <= phase_next;
+      phase_hot <= 16'd1 << phase_next;
       run <= phase_next != 4'd15 || !last_valid_next;
       if (advance) begin
         slot_valid[LAST-1:0] <= {slot_valid[LAST-2:0], h_valid};
@@ -157,6 +177,8 @@ module msd_qr_engine (
   logic signed [11:0] entry_im [1:LAST-1][6];
   logic signed [11:0] roff_re [6];
   logic signed [11:0] roff_im [6];
+  logic signed [14:0] column_re_next [1:LAST-1][4][4];
+  logic signed [14:0] column_im_next [1:LAST-1][4][4];
 
   // columns still to be picked once layer k has taken its own
   function automatic logic [3:0] remaining(logic [7:0] picked, int layer);
@@ -167,6 +189,8 @@ module msd_qr_engine (
   endfunction
 
   // units
+  logic signed [11:0] input_sample_re;
+  logic signed [11:0] input_sample_im;
   logic [25:0]        input_norm;
   logic [27:0]        least_norm [4];
   logic [1:0]         least_index [4];
@@ -201,6 +225,19 @@ module msd_qr_engine (
   logic [27:0]        lane_norm [2];
 
   // Slot 0 rotates too, so the input norm reads row phase mod 4 of column phase / 4 at position 0.
+  // That sample is registered a cycle early from position 1, or from the new matrix at phase 15.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (advance) begin
+        input_sample_re <= h_matrix[11:0];
+        input_sample_im <= h_matrix[23:12];
+      end else begin
+        input_sample_re <= input_re[phase_next[3:2]][1];
+        input_sample_im <= input_im[phase_next[3:2]][1];
+      end
+    end
+  end
+
   msd_qr_norm #(
     .WIDTH(12),
     .SUM_WIDTH(26),
@@ -209,8 +246,8 @@ module msd_qr_engine (
     .clk(clk),
     .run(run),
     .first(phase[1:0] == 2'd0),
-    .sample_re(input_re[phase[3:2]][0]),
-    .sample_im(input_im[phase[3:2]][0]),
+    .sample_re(input_sample_re),
+    .sample_im(input_sample_im),
     .sum(input_norm)
   );
 
@@ -286,7 +323,7 @@ module msd_qr_engine (
     end
 
     for (int column = 0; column < 4; column++) begin
-      if (phase == phase_of(4 * column + 5)) begin
+      if (phase_hot[phase_of(4 * column + INPUT_COMPARE)]) begin
         argmin_compare[0] = 1'b1;
         argmin_first[0] = column == 0;
         argmin_index[0] = 2'(column);
@@ -295,12 +332,12 @@ module msd_qr_engine (
 
     for (int lane = 0; lane < 2; lane++) begin
       for (int op = 0; op < 3; op++) begin
-        if (phase == phase_of(lane_time(lane, op) + 14)) begin
+        if (phase_hot[phase_of(lane_time(lane, op) + LANE_NORM)]) begin
           argmin_compare[lane_layer(lane, op) + 1] = 1'b1;
           argmin_first[lane_layer(lane, op) + 1] = lane_rank(lane, op) == 0;
           argmin_norm[lane_layer(lane, op) + 1] = lane_norm[lane];
           argmin_index[lane_layer(lane, op) + 1] =
-            member(remaining(order[read_slot(lane_time(lane, op) + 14)], lane_layer(lane, op)),
+            member(remaining(order[read_slot(lane_time(lane, op) + LANE_NORM)], lane_layer(lane, op)),
                    lane_rank(lane, op));
         end
       end
@@ -311,45 +348,54 @@ module msd_qr_engine (
   always_comb begin
     rsqrt_norm = least_norm[0];
     for (int k = 1; k < 4; k++) begin
-      if (phase == phase_of(rsqrt_time(k))) begin
+      if (phase_hot[phase_of(rsqrt_time(k))]) begin
         rsqrt_norm = least_norm[k];
       end
     end
   end
 
-  // normalization inputs
+  // Operands are registered one cycle ahead from the next state of the slots, so the wide selects
+  // do not sit in front of the multipliers. A row read at time T is taken at T - 1 from the next
+  // state at the position it will have at T, with the order as it stands at T - 1.
   always_comb begin
     normalize_first = 1'b0;
-    for (int half = 0; half < 2; half++) begin
-      normalize_re[half] = last_re[half];
-      normalize_im[half] = last_im[half];
-    end
-
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       for (int pair = 0; pair < 2; pair++) begin
-        if (phase == phase_of(normalize_time(k) + pair)) begin
-          normalize_first = pair == 0;
-          for (int half = 0; half < 2; half++) begin
-            normalize_re[half] =
-              column_re[read_slot(normalize_time(k) + pair)]
-                       [order[read_slot(normalize_time(k) + pair)][2 * k +: 2]]
-                       [read_position(2 * pair + half, normalize_time(k) + pair)];
-            normalize_im[half] =
-              column_im[read_slot(normalize_time(k) + pair)]
-                       [order[read_slot(normalize_time(k) + pair)][2 * k +: 2]]
-                       [read_position(2 * pair + half, normalize_time(k) + pair)];
-          end
+        if (pair == 0 && phase_hot[phase_of(normalize_time(k) + pair)]) begin
+          normalize_first = 1'b1;
         end
       end
     end
+  end
 
-    // the last layer reads slot 6, which is already sorted
-    for (int pair = 0; pair < 2; pair++) begin
-      if (phase == phase_of(normalize_time(3) + pair)) begin
-        normalize_first = pair == 0;
-        for (int half = 0; half < 2; half++) begin
-          normalize_re[half] = last_re[2 * pair + half];
-          normalize_im[half] = last_im[2 * pair + half];
+  // normalization inputs
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          if (phase_hot[phase_of(normalize_time(k) + pair - 1)]) begin
+            for (int half = 0; half < 2; half++) begin
+              normalize_re[half] <=
+                column_re_next[read_slot(normalize_time(k) + pair)]
+                              [order[read_slot(normalize_time(k) + pair - 1)][2 * k +: 2]]
+                              [read_position(2 * pair + half, normalize_time(k) + pair)];
+              normalize_im[half] <=
+                column_im_next[read_slot(normalize_time(k) + pair)]
+                              [order[read_slot(normalize_time(k) + pair - 1)][2 * k +: 2]]
+                              [read_position(2 * pair + half, normalize_time(k) + pair)];
+            end
+          end
+        end
+      end
+
+      // The last layer reads slot 7, which is already sorted and is not written in the cycle before
+      // either read.
+      for (int pair = 0; pair < 2; pair++) begin
+        if (phase_hot[phase_of(normalize_time(3) + pair - 1)]) begin
+          for (int half = 0; half < 2; half++) begin
+            normalize_re[half] <= last_re[2 * pair + half];
+            normalize_im[half] <= last_im[2 * pair + half];
+          end
         end
       end
     end
@@ -359,58 +405,60 @@ module msd_qr_engine (
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       lane_start[lane] = 1'b0;
-      dot_q_re[lane] = column_re[1][0][0][10:0];
-      dot_q_im[lane] = column_im[1][0][0][10:0];
-      dot_v_re[lane] = column_re[1][0][0];
-      dot_v_im[lane] = column_im[1][0][0];
-      update_q_re[lane] = column_re[1][0][0][10:0];
-      update_q_im[lane] = column_im[1][0][0][10:0];
-      update_v_re[lane] = column_re[1][0][0];
-      update_v_im[lane] = column_im[1][0][0];
-
       for (int op = 0; op < 3; op++) begin
-        for (int row = 0; row < 4; row++) begin
-          if (phase == phase_of(lane_time(lane, op) + row)) begin
-            lane_start[lane] = row == 0;
-            dot_q_re[lane] =
-              column_re[read_slot(lane_time(lane, op) + row)]
-                       [order[read_slot(lane_time(lane, op) + row)][2 * lane_layer(lane, op) +: 2]]
-                       [read_position(row, lane_time(lane, op) + row)][10:0];
-            dot_q_im[lane] =
-              column_im[read_slot(lane_time(lane, op) + row)]
-                       [order[read_slot(lane_time(lane, op) + row)][2 * lane_layer(lane, op) +: 2]]
-                       [read_position(row, lane_time(lane, op) + row)][10:0];
-            dot_v_re[lane] =
-              column_re[read_slot(lane_time(lane, op) + row)]
-                       [member(remaining(order[read_slot(lane_time(lane, op) + row)],
-                                         lane_layer(lane, op)), lane_rank(lane, op))]
-                       [read_position(row, lane_time(lane, op) + row)];
-            dot_v_im[lane] =
-              column_im[read_slot(lane_time(lane, op) + row)]
-                       [member(remaining(order[read_slot(lane_time(lane, op) + row)],
-                                         lane_layer(lane, op)), lane_rank(lane, op))]
-                       [read_position(row, lane_time(lane, op) + row)];
-          end
+        if (phase_hot[phase_of(lane_time(lane, op))]) begin
+          lane_start[lane] = 1'b1;
+        end
+      end
+    end
+  end
 
-          if (phase == phase_of(lane_time(lane, op) + 6 + row)) begin
-            update_q_re[lane] =
-              column_re[read_slot(lane_time(lane, op) + 6 + row)]
-                       [order[read_slot(lane_time(lane, op) + 6 + row)][2 * lane_layer(lane, op) +: 2]]
-                       [read_position(row, lane_time(lane, op) + 6 + row)][10:0];
-            update_q_im[lane] =
-              column_im[read_slot(lane_time(lane, op) + 6 + row)]
-                       [order[read_slot(lane_time(lane, op) + 6 + row)][2 * lane_layer(lane, op) +: 2]]
-                       [read_position(row, lane_time(lane, op) + 6 + row)][10:0];
-            update_v_re[lane] =
-              column_re[read_slot(lane_time(lane, op) + 6 + row)]
-                       [member(remaining(order[read_slot(lane_time(lane, op) + 6 + row)],
-                                         lane_layer(lane, op)), lane_rank(lane, op))]
-                       [read_position(row, lane_time(lane, op) + 6 + row)];
-            update_v_im[lane] =
-              column_im[read_slot(lane_time(lane, op) + 6 + row)]
-                       [member(remaining(order[read_slot(lane_time(lane, op) + 6 + row)],
-                                         lane_layer(lane, op)), lane_rank(lane, op))]
-                       [read_position(row, lane_time(lane, op) + 6 + row)];
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int op = 0; op < 3; op++) begin
+          for (int row = 0; row < 4; row++) begin
+            if (phase_hot[phase_of(lane_time(lane, op) + row - 1)]) begin
+              dot_q_re[lane] <=
+                column_re_next[read_slot(lane_time(lane, op) + row)]
+                              [order[read_slot(lane_time(lane, op) + row - 1)][2 * lane_layer(lane, op) +: 2]]
+                              [read_position(row, lane_time(lane, op) + row)][10:0];
+              dot_q_im[lane] <=
+                column_im_next[read_slot(lane_time(lane, op) + row)]
+                              [order[read_slot(lane_time(lane, op) + row - 1)][2 * lane_layer(lane, op) +: 2]]
+                              [read_position(row, lane_time(lane, op) + row)][10:0];
+              dot_v_re[lane] <=
+                column_re_next[read_slot(lane_time(lane, op) + row)]
+                              [member(remaining(order[read_slot(lane_time(lane, op) + row - 1)],
+                                                lane_layer(lane, op)), lane_rank(lane, op))]
+                              [read_position(row, lane_time(lane, op) + row)];
+              dot_v_im[lane] <=
+                column_im_next[read_slot(lane_time(lane, op) + row)]
+                              [member(remaining(order[read_slot(lane_time(lane, op) + row - 1)],
+                                                lane_layer(lane, op)), lane_rank(lane, op))]
+                              [read_position(row, lane_time(lane, op) + row)];
+            end
+
+            if (phase_hot[phase_of(lane_time(lane, op) + LANE_UPDATE - 1 + row)]) begin
+              update_q_re[lane] <=
+                column_re_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
+                              [order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)][2 * lane_layer(lane, op) +: 2]]
+                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)][10:0];
+              update_q_im[lane] <=
+                column_im_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
+                              [order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)][2 * lane_layer(lane, op) +: 2]]
+                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)][10:0];
+              update_v_re[lane] <=
+                column_re_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
+                              [member(remaining(order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)],
+                                                lane_layer(lane, op)), lane_rank(lane, op))]
+                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)];
+              update_v_im[lane] <=
+                column_im_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
+                              [member(remaining(order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)],
+                                                lane_layer(lane, op)), lane_rank(lane, op))]
+                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)];
+            end
           end
         end
       end
@@ -418,9 +466,6 @@ module msd_qr_engine (
   end
 
   // working columns, next state
-  logic signed [14:0] column_re_next [1:LAST-1][4][4];
-  logic signed [14:0] column_im_next [1:LAST-1][4][4];
-
   always_comb begin
     for (int slot = 1; slot < LAST; slot++) begin
       for (int column = 0; column < 4; column++) begin
@@ -442,15 +487,15 @@ module msd_qr_engine (
     // normalized rows overwrite the picked column
     for (int k = 0; k < 3; k++) begin
       for (int pair = 0; pair < 2; pair++) begin
-        if (phase == phase_of(normalize_time(k) + 1 + pair)) begin
+        if (phase_hot[phase_of(normalize_time(k) + NORMALIZE_WRITE + pair)]) begin
           for (int column = 0; column < 4; column++) begin
-            if (2'(column) == order[read_slot(normalize_time(k) + 1 + pair)][2 * k +: 2]) begin
+            if (2'(column) == order[read_slot(normalize_time(k) + NORMALIZE_WRITE + pair)][2 * k +: 2]) begin
               for (int half = 0; half < 2; half++) begin
-                column_re_next[write_slot(normalize_time(k) + 1 + pair)][column]
-                              [write_position(2 * pair + half, normalize_time(k) + 1 + pair)] =
+                column_re_next[write_slot(normalize_time(k) + NORMALIZE_WRITE + pair)][column]
+                              [write_position(2 * pair + half, normalize_time(k) + NORMALIZE_WRITE + pair)] =
                   15'(normalized_re[half]);
-                column_im_next[write_slot(normalize_time(k) + 1 + pair)][column]
-                              [write_position(2 * pair + half, normalize_time(k) + 1 + pair)] =
+                column_im_next[write_slot(normalize_time(k) + NORMALIZE_WRITE + pair)][column]
+                              [write_position(2 * pair + half, normalize_time(k) + NORMALIZE_WRITE + pair)] =
                   15'(normalized_im[half]);
               end
             end
@@ -463,14 +508,14 @@ module msd_qr_engine (
     for (int lane = 0; lane < 2; lane++) begin
       for (int op = 0; op < 3; op++) begin
         for (int row = 0; row < 4; row++) begin
-          if (phase == phase_of(lane_time(lane, op) + 8 + row)) begin
+          if (phase_hot[phase_of(lane_time(lane, op) + LANE_WRITE + row)]) begin
             for (int column = 0; column < 4; column++) begin
-              if (2'(column) == member(remaining(order[read_slot(lane_time(lane, op) + 8 + row)],
+              if (2'(column) == member(remaining(order[read_slot(lane_time(lane, op) + LANE_WRITE + row)],
                                                  lane_layer(lane, op)), lane_rank(lane, op))) begin
-                column_re_next[write_slot(lane_time(lane, op) + 8 + row)][column]
-                              [write_position(row, lane_time(lane, op) + 8 + row)] = lane_v_re[lane];
-                column_im_next[write_slot(lane_time(lane, op) + 8 + row)][column]
-                              [write_position(row, lane_time(lane, op) + 8 + row)] = lane_v_im[lane];
+                column_re_next[write_slot(lane_time(lane, op) + LANE_WRITE + row)][column]
+                              [write_position(row, lane_time(lane, op) + LANE_WRITE + row)] = lane_v_re[lane];
+                column_im_next[write_slot(lane_time(lane, op) + LANE_WRITE + row)][column]
+                              [write_position(row, lane_time(lane, op) + LANE_WRITE + row)] = lane_v_im[lane];
               end
             end
           end
@@ -519,7 +564,7 @@ module msd_qr_engine (
     for (int k = 0; k < 4; k++) begin
       for (int slot = 1; slot < SLOTS; slot++) begin
         if (slot == write_slot(rsqrt_time(k))) begin
-          if (run && phase == phase_of(rsqrt_time(k))) begin
+          if (run && phase_hot[phase_of(rsqrt_time(k))]) begin
             order[slot][2 * k +: 2] <= least_index[k];
           end
         end else if (slot > write_slot(rsqrt_time(k)) && advance) begin
@@ -528,12 +573,12 @@ module msd_qr_engine (
       end
 
       for (int slot = 1; slot < SLOTS; slot++) begin
-        if (slot == write_slot(rsqrt_time(k) + 5)) begin
-          if (run && phase == phase_of(rsqrt_time(k) + 5)) begin
+        if (slot == write_slot(rsqrt_time(k) + RSQRT_DIAGONAL)) begin
+          if (run && phase_hot[phase_of(rsqrt_time(k) + RSQRT_DIAGONAL)]) begin
             rdiag[slot][k] <= rsqrt_rdiag;
             rinv[slot][k] <= rsqrt_rinv;
           end
-        end else if (slot > write_slot(rsqrt_time(k) + 5) && advance) begin
+        end else if (slot > write_slot(rsqrt_time(k) + RSQRT_DIAGONAL) && advance) begin
           rdiag[slot][k] <= rdiag[slot - 1][k];
           rinv[slot][k] <= rinv[slot - 1][k];
         end
@@ -543,21 +588,21 @@ module msd_qr_engine (
     for (int lane = 0; lane < 2; lane++) begin
       for (int op = 0; op < 3; op++) begin
         for (int slot = 1; slot < LAST; slot++) begin
-          if (slot == write_slot(lane_time(lane, op) + 6)) begin
-            if (run && phase == phase_of(lane_time(lane, op) + 6)) begin
-              entry_re[slot][3 * lane + op] <= lane_r_re[lane];
-              entry_im[slot][3 * lane + op] <= lane_r_im[lane];
+          if (slot == write_slot(lane_time(lane, op) + LANE_ENTRY)) begin
+            if (run && phase_hot[phase_of(lane_time(lane, op) + LANE_ENTRY)]) begin
+              entry_re[slot][lane_entry(lane, op)] <= lane_r_re[lane];
+              entry_im[slot][lane_entry(lane, op)] <= lane_r_im[lane];
             end
-          end else if (slot > write_slot(lane_time(lane, op) + 6) && advance) begin
-            entry_re[slot][3 * lane + op] <= entry_re[slot - 1][3 * lane + op];
-            entry_im[slot][3 * lane + op] <= entry_im[slot - 1][3 * lane + op];
+          end else if (slot > write_slot(lane_time(lane, op) + LANE_ENTRY) && advance) begin
+            entry_re[slot][lane_entry(lane, op)] <= entry_re[slot - 1][lane_entry(lane, op)];
+            entry_im[slot][lane_entry(lane, op)] <= entry_im[slot - 1][lane_entry(lane, op)];
           end
         end
       end
     end
   end
 
-  // Slot 6 takes the tone in sorted order and then stands still, so the outputs are stable. R[k][m]
+  // Slot 7 takes the tone in sorted order and then stands still, so the outputs are stable. R[k][m]
   // is the entry of layer k for column order[m], whose rank is its place among the columns that
   // layer k projected.
   function automatic int rank_in_layer(logic [7:0] picked, int layer, logic [1:0] column);
@@ -571,31 +616,37 @@ module msd_qr_engine (
     end
   endfunction
 
+  // The last layer picks its column at the very end of slot 6, too late for the move into slot 7, but
+  // its pick is simply the one column left after the first three layers.
+  logic [7:0] sorted;
+
+  assign sorted = {member(remaining(order[LAST-1], 2), 0), order[LAST-1][5:0]};
+
   always_ff @(posedge clk) begin
     if (run) begin
       if (advance) begin
         for (int position = 0; position < 4; position++) begin
           for (int k = 0; k < 3; k++) begin
             result_re[k][position] <=
-              column_re[LAST-1][order[LAST-1][2 * k +: 2]][(position + 1) & 3][10:0];
+              column_re[LAST-1][sorted[2 * k +: 2]][(position + 1) & 3][10:0];
             result_im[k][position] <=
-              column_im[LAST-1][order[LAST-1][2 * k +: 2]][(position + 1) & 3][10:0];
+              column_im[LAST-1][sorted[2 * k +: 2]][(position + 1) & 3][10:0];
           end
-          last_re[position] <= column_re[LAST-1][order[LAST-1][7:6]][(position + 1) & 3];
-          last_im[position] <= column_im[LAST-1][order[LAST-1][7:6]][(position + 1) & 3];
+          last_re[position] <= column_re[LAST-1][sorted[7:6]][(position + 1) & 3];
+          last_im[position] <= column_im[LAST-1][sorted[7:6]][(position + 1) & 3];
         end
         for (int pair = 0; pair < 6; pair++) begin
           roff_re[pair] <= entry_re[LAST-1][entry_base(pair_row(pair)) +
-                                            rank_in_layer(order[LAST-1], pair_row(pair),
-                                                          order[LAST-1][2 * pair_column(pair) +: 2])];
+                                            rank_in_layer(sorted, pair_row(pair),
+                                                          sorted[2 * pair_column(pair) +: 2])];
           roff_im[pair] <= entry_im[LAST-1][entry_base(pair_row(pair)) +
-                                            rank_in_layer(order[LAST-1], pair_row(pair),
-                                                          order[LAST-1][2 * pair_column(pair) +: 2])];
+                                            rank_in_layer(sorted, pair_row(pair),
+                                                          sorted[2 * pair_column(pair) +: 2])];
         end
       end
 
       for (int pair = 0; pair < 2; pair++) begin
-        if (phase == phase_of(normalize_time(3) + 1 + pair)) begin
+        if (phase_hot[phase_of(normalize_time(3) + NORMALIZE_WRITE + pair)]) begin
           for (int half = 0; half < 2; half++) begin
             last_re[2 * pair + half] <= 15'(normalized_re[half]);
             last_im[2 * pair + half] <= 15'(normalized_im[half]);

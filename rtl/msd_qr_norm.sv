@@ -13,17 +13,36 @@ module msd_qr_norm #(
   output logic [SUM_WIDTH-DROP-1:0]   sum
 );
 
-  logic signed [2*WIDTH-1:0] square_re;
-  logic signed [2*WIDTH-1:0] square_im;
-  logic                      first_q;
-  logic [SUM_WIDTH-1:0]      total;
+  // Each square is kept as the sample times its low and high halves. The four parts are summed in
+  // the next cycle and added into the total in the one after, so the sum leaves two cycles later than
+  // a single-cycle accumulation would.
+  localparam int LOW = WIDTH / 2;
+
+  logic signed [LOW:0]           low_re;
+  logic signed [LOW:0]           low_im;
+  logic signed [2*WIDTH-LOW-1:0] high_re;
+  logic signed [2*WIDTH-LOW-1:0] high_im;
+  logic signed [WIDTH+LOW:0]     part_re;
+  logic signed [WIDTH+LOW:0]     part_im;
+  logic [SUM_WIDTH-1:0]          square;
+  logic                          first_parts;
+  logic                          first_square;
+  logic [SUM_WIDTH-1:0]          total;
+
+  assign low_re = {1'b0, sample_re[LOW-1:0]};
+  assign low_im = {1'b0, sample_im[LOW-1:0]};
 
   always_ff @(posedge clk) begin
     if (run) begin
-      square_re <= sample_re * sample_re;
-      square_im <= sample_im * sample_im;
-      first_q <= first;
-      total <= (first_q ? START : total) + SUM_WIDTH'(square_re) + SUM_WIDTH'(square_im);
+      high_re <= sample_re * $signed(sample_re[WIDTH-1:LOW]);
+      high_im <= sample_im * $signed(sample_im[WIDTH-1:LOW]);
+      part_re <= sample_re * low_re;
+      part_im <= sample_im * low_im;
+      first_parts <= first;
+      square <= (SUM_WIDTH'(high_re) << LOW) + SUM_WIDTH'(part_re) + (SUM_WIDTH'(high_im) << LOW) +
+                SUM_WIDTH'(part_im);
+      first_square <= first_parts;
+      total <= (first_square ? START : total) + square;
     end
   end
 

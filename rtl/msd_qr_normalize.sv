@@ -1,4 +1,6 @@
 // Normalization of the picked column, two rows a cycle: q = sat(rnd(v * yq, 19 - z), 11)
+//
+// A row pair enters with first high for the first pair of a column and leaves two cycles later.
 module msd_qr_normalize (
   input  logic               clk,
   input  logic               run,
@@ -23,14 +25,47 @@ module msd_qr_normalize (
   logic [13:0] yq_now;
   logic [3:0]  shift_now;
   logic        zero_now;
-  logic signed [29:0] scale;
   logic signed [29:0] half;
 
   assign yq_now = first ? yq : yq_hold;
   assign shift_now = first ? shift : shift_hold;
   assign zero_now = first ? zero : zero_hold;
-  assign scale = 30'(yq_now);
   assign half = 30'sd1 <<< (5'd18 - 5'(shift_now));
+
+  // Each product is registered as two partial products of the halves of yq, which are summed with
+  // the rounding constant in the next cycle.
+  logic signed [21:0] high_even_re;
+  logic signed [21:0] high_even_im;
+  logic signed [21:0] high_odd_re;
+  logic signed [21:0] high_odd_im;
+  logic signed [21:0] low_even_re;
+  logic signed [21:0] low_even_im;
+  logic signed [21:0] low_odd_re;
+  logic signed [21:0] low_odd_im;
+  logic signed [29:0] half_parts;
+  logic [3:0]         shift_parts;
+  logic               zero_parts;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (first) begin
+        yq_hold <= yq;
+        shift_hold <= shift;
+        zero_hold <= zero;
+      end
+      high_even_re <= 22'(even_re) * $signed({1'b0, yq_now[13:7]});
+      high_even_im <= 22'(even_im) * $signed({1'b0, yq_now[13:7]});
+      high_odd_re <= 22'(odd_re) * $signed({1'b0, yq_now[13:7]});
+      high_odd_im <= 22'(odd_im) * $signed({1'b0, yq_now[13:7]});
+      low_even_re <= 22'(even_re) * $signed({1'b0, yq_now[6:0]});
+      low_even_im <= 22'(even_im) * $signed({1'b0, yq_now[6:0]});
+      low_odd_re <= 22'(odd_re) * $signed({1'b0, yq_now[6:0]});
+      low_odd_im <= 22'(odd_im) * $signed({1'b0, yq_now[6:0]});
+      half_parts <= half;
+      shift_parts <= shift_now;
+      zero_parts <= zero_now;
+    end
+  end
 
   logic signed [29:0] product_even_re;
   logic signed [29:0] product_even_im;
@@ -41,17 +76,12 @@ module msd_qr_normalize (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      if (first) begin
-        yq_hold <= yq;
-        shift_hold <= shift;
-        zero_hold <= zero;
-      end
-      product_even_re <= 30'(even_re) * scale + half;
-      product_even_im <= 30'(even_im) * scale + half;
-      product_odd_re <= 30'(odd_re) * scale + half;
-      product_odd_im <= 30'(odd_im) * scale + half;
-      shift_q <= shift_now;
-      zero_q <= zero_now;
+      product_even_re <= (30'(high_even_re) <<< 7) + 30'(low_even_re) + half_parts;
+      product_even_im <= (30'(high_even_im) <<< 7) + 30'(low_even_im) + half_parts;
+      product_odd_re <= (30'(high_odd_re) <<< 7) + 30'(low_odd_re) + half_parts;
+      product_odd_im <= (30'(high_odd_im) <<< 7) + 30'(low_odd_im) + half_parts;
+      shift_q <= shift_parts;
+      zero_q <= zero_parts;
     end
   end
 

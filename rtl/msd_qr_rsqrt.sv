@@ -3,7 +3,7 @@
 // A norm n is normalized by an even shift 2z into [2^26, 2^28), a 64-entry table gives the seed g and
 // its rounded square, and one Newton step gives yq = 1/sqrt(n') in U(15,14). The same pipeline then
 // forms R[k][k] = sqrt(n) and the stored reciprocal. One request may enter every cycle; yq, z and the
-// zero flag leave four cycles after the request, rinv and rdiag five cycles after it.
+// zero flag leave five cycles after the request, rinv and rdiag seven cycles after it.
 module msd_qr_rsqrt (
   input  logic        clk,
   input  logic        run,
@@ -118,8 +118,12 @@ module msd_qr_rsqrt (
     endcase
   end
 
+  // The Newton products are split over the halves of one operand. m16 * a16 is formed as the
+  // unrounded mantissa times both halves of a16 plus a16 itself when the rounding bit is set.
   logic [11:0] seed_2;
-  logic [15:0] seed_square_2;
+  logic [23:0] square_high_2;
+  logic [23:0] square_low_2;
+  logic [15:0] square_round_2;
   logic [16:0] mantissa_2;
   logic [3:0]  shift_2;
   logic        zero_2;
@@ -127,14 +131,15 @@ module msd_qr_rsqrt (
   always_ff @(posedge clk) begin
     if (run) begin
       seed_2 <= seed;
-      seed_square_2 <= seed_square;
+      square_high_2 <= 24'(normalized[27:12]) * 24'(seed_square[15:8]);
+      square_low_2 <= 24'(normalized[27:12]) * 24'(seed_square[7:0]);
+      square_round_2 <= normalized[11] ? seed_square : 16'd0;
       mantissa_2 <= 17'(normalized[27:12]) + 17'(normalized[11]);
       shift_2 <= shift_1;
       zero_2 <= zero_1;
     end
   end
 
-  // Newton step
   logic [15:0] correction_3;
   logic [11:0] seed_3;
   logic [16:0] mantissa_3;
@@ -143,7 +148,8 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      correction_3 <= 16'((CORRECTION_BASE - 32'(mantissa_2) * 32'(seed_square_2)) >> 16);
+      correction_3 <= 16'((CORRECTION_BASE - (32'(square_high_2) << 8) - 32'(square_low_2) -
+                           32'(square_round_2)) >> 16);
       seed_3 <= seed_2;
       mantissa_3 <= mantissa_2;
       shift_3 <= shift_2;
@@ -154,48 +160,82 @@ module msd_qr_rsqrt (
   // For every n' the correction lies in [32515, 33023] and yq in [8192, 16383], so neither the
   // subtraction nor the clamp to 15 bits can bind. A zero norm gives a meaningless yq, which the
   // zero flag overrides downstream.
-  logic [13:0] yq_4;
+  logic [19:0] step_high_4;
+  logic [19:0] step_low_4;
   logic [16:0] mantissa_4;
   logic [3:0]  shift_4;
   logic        zero_4;
 
   always_ff @(posedge clk) begin
     if (run) begin
-      yq_4 <= 14'((28'(seed_3) * 28'(correction_3) + 28'd4096) >> 13);
+      step_high_4 <= 20'(seed_3) * 20'(correction_3[15:8]);
+      step_low_4 <= 20'(seed_3) * 20'(correction_3[7:0]);
       mantissa_4 <= mantissa_3;
       shift_4 <= shift_3;
       zero_4 <= zero_3;
     end
   end
 
-  assign yq = yq_4;
-  assign shift = shift_4;
-  assign zero = zero_4;
-
-  // diagonal and reciprocal
-  logic [14:0] reciprocal;
-  logic [29:0] diagonal_5;
+  logic [13:0] yq_5;
+  logic [16:0] mantissa_5;
   logic [3:0]  shift_5;
-
-  always_comb begin
-    reciprocal = (15'(yq) + (15'd1 << (4'd9 - shift_4))) >> (4'd10 - shift_4);
-  end
+  logic        zero_5;
 
   always_ff @(posedge clk) begin
     if (run) begin
-      diagonal_5 <= 30'(mantissa_4) * 30'(yq) + (30'd1 << (5'd15 + 5'(shift_4)));
+      yq_5 <= 14'(((28'(step_high_4) << 8) + 28'(step_low_4) + 28'd4096) >> 13);
+      mantissa_5 <= mantissa_4;
       shift_5 <= shift_4;
-      if (zero_4 || shift_4 > 4'd8 || reciprocal > 15'd4095) begin
-        rinv <= 12'd4095;
+      zero_5 <= zero_4;
+    end
+  end
+
+  assign yq = yq_5;
+  assign shift = shift_5;
+  assign zero = zero_5;
+
+  // diagonal and reciprocal
+  logic [14:0] reciprocal;
+
+  always_comb begin
+    reciprocal = (15'(yq) + (15'd1 << (4'd9 - shift_5))) >> (4'd10 - shift_5);
+  end
+
+  // The diagonal product is registered as two partial products of the halves of yq and summed with
+  // its rounding constant in a seventh stage.
+  logic [23:0] diagonal_high_6;
+  logic [23:0] diagonal_low_6;
+  logic [11:0] rinv_6;
+  logic [3:0]  shift_6;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      diagonal_high_6 <= 24'(mantissa_5) * 24'(yq[13:7]);
+      diagonal_low_6 <= 24'(mantissa_5) * 24'(yq[6:0]);
+      shift_6 <= shift_5;
+      if (zero_5 || shift_5 > 4'd8 || reciprocal > 15'd4095) begin
+        rinv_6 <= 12'd4095;
       end else begin
-        rinv <= reciprocal[11:0];
+        rinv_6 <= reciprocal[11:0];
       end
+    end
+  end
+
+  logic [29:0] diagonal_7;
+  logic [3:0]  shift_7;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      diagonal_7 <= (30'(diagonal_high_6) << 7) + 30'(diagonal_low_6) +
+                    (30'd1 << (5'd15 + 5'(shift_6)));
+      shift_7 <= shift_6;
+      rinv <= rinv_6;
     end
   end
 
   logic [29:0] diagonal_scaled;
 
-  assign diagonal_scaled = diagonal_5 >> (5'd16 + 5'(shift_5));
+  assign diagonal_scaled = diagonal_7 >> (5'd16 + 5'(shift_7));
   assign rdiag = diagonal_scaled > 30'd2047 ? 12'd2047 : diagonal_scaled[11:0];
 
 endmodule

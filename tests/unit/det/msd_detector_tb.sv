@@ -6,7 +6,7 @@ module msd_detector_tb;
   parameter int NUM_BRANCHES = 4;
   localparam int MAX_TONES = 8192;
   localparam int FRAME = 8;
-  localparam int MAX_LATENCY = 33;
+  localparam int MAX_LATENCY = 38;
 
   logic         clk;
   logic         rst;
@@ -79,6 +79,13 @@ module msd_detector_tb;
   logic [NUM_BRANCHES-1:0][13:0] probe_c1;
   logic [NUM_BRANCHES-1:0][13:0] probe_c0;
 
+  // The rotation gives the I part of y_k one stage before its Q part.
+  logic [13:0]                   probe_y_re;
+
+  always @(posedge clk) begin
+    probe_y_re <= dut.y_component;
+  end
+
   for (genvar b = 0; b < NUM_BRANCHES; b++) begin : gen_probe
     assign probe_valid[b] = dut.gen_branch[b].u_branch.valid;
     assign probe_distance[b] = dut.gen_branch[b].u_branch.distance;
@@ -113,8 +120,8 @@ module msd_detector_tb;
     logic        branch_valid;
     case (age)
       5, 7, 9, 11: begin
-        if ({dut.u_rotate.y_im, dut.y_component} !== model_y(n, 3 - (age - 5) / 2)) begin
-          stage_error(n, $sformatf("y%0d", 3 - (age - 5) / 2), 64'({dut.u_rotate.y_im, dut.y_component}), 64'(model_y(n, 3 - (age - 5) / 2)));
+        if ({dut.y_component, probe_y_re} !== model_y(n, 3 - (age - 5) / 2)) begin
+          stage_error(n, $sformatf("y%0d", 3 - (age - 5) / 2), 64'({dut.y_component, probe_y_re}), 64'(model_y(n, 3 - (age - 5) / 2)));
         end
       end
       14: begin
@@ -123,23 +130,28 @@ module msd_detector_tb;
         if ({dut.u1_im, dut.u1_re} !== model_u(n, 1)) stage_error(n, "u1", 64'({dut.u1_im, dut.u1_re}), 64'(model_u(n, 1)));
         if ({dut.u0_im, dut.u0_re} !== model_u(n, 0)) stage_error(n, "u0", 64'({dut.u0_im, dut.u0_re}), 64'(model_u(n, 0)));
       end
-      17: begin
+      18: begin
         for (int b = 0; b < NUM_BRANCHES; b++) begin
           want = model_branch(n, b);
           if (want[0]) begin
             if (probe_c3[b] !== want[17 + 42 +: 14]) stage_error(n, $sformatf("branch %0d c3", b), 64'(probe_c3[b]), 64'(want[17 + 42 +: 14]));
             if (probe_c2[b] !== want[17 + 28 +: 14]) stage_error(n, $sformatf("branch %0d c2", b), 64'(probe_c2[b]), 64'(want[17 + 28 +: 14]));
-            if (probe_c1[b] !== want[17 + 14 +: 14]) stage_error(n, $sformatf("branch %0d c1", b), 64'(probe_c1[b]), 64'(want[17 + 14 +: 14]));
           end
         end
       end
-      21: begin
+      20: begin
+        for (int b = 0; b < NUM_BRANCHES; b++) begin
+          want = model_branch(n, b);
+          if (want[0] && probe_c1[b] !== want[17 + 14 +: 14]) stage_error(n, $sformatf("branch %0d c1", b), 64'(probe_c1[b]), 64'(want[17 + 14 +: 14]));
+        end
+      end
+      24: begin
         for (int b = 0; b < NUM_BRANCHES; b++) begin
           want = model_branch(n, b);
           if (want[0] && probe_c0[b] !== want[17 +: 14]) stage_error(n, $sformatf("branch %0d c0", b), 64'(probe_c0[b]), 64'(want[17 +: 14]));
         end
       end
-      26: begin
+      29: begin
         for (int b = 0; b < NUM_BRANCHES; b++) begin
           want = model_branch(n, b);
           branch_valid = want[0];
