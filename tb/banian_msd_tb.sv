@@ -924,6 +924,40 @@ module banian_msd_tb;
     write_expect(ADDR_STATUS, STATUS_ALL, RESP_OKAY, "STATUS clear");
   endtask
 
+  // Set flags survive writes to other registers and STATUS writes that miss them, then clear one at a
+  // time with a write of 1 under their own byte strobe. Used only while no event can fire.
+  task automatic check_status_clearing(input string what);
+    logic [1:0] response;
+    logic [31:0] known;
+
+    check_status({what, ": before the clearing writes"});
+    known = status_expected & ~status_unknown;
+    if (known == 32'd0) fail($sformatf("%s: no flag set to check the clearing writes on", what));
+
+    // writes that clear no flag
+    axi_write(ADDR_ID, 32'hFFFF_FFFF, response);
+    axi_write(ADDR_CHANNEL, 32'hFFFF_FFFF, response);
+    axi_write(ADDR_PACKET, 32'hFFFF_FFFF, response);
+    axi_write(ADDR_DROPS, 32'hFFFF_FFFF, response);
+    check_status({what, ": after writes to other registers"});
+    write_expect(ADDR_STATUS, 32'h0000_0000, RESP_OKAY, what);
+    check_status({what, ": after a STATUS write of 0"});
+    axi_write_timed(ADDR_STATUS, STATUS_ALL, 4'h0, 0, 0, response);
+    check_status({what, ": after a STATUS write without strobes"});
+    axi_write_timed(ADDR_STATUS, 32'h0000_0300, 4'h1, 0, 0, response);
+    axi_write_timed(ADDR_STATUS, 32'h0000_00FF, 4'h2, 0, 0, response);
+    check_status({what, ": after STATUS writes under the other byte strobe"});
+
+    // one flag a write
+    for (int flag = 0; flag < 10; flag++) begin
+      if (known[flag]) begin
+        axi_write_timed(ADDR_STATUS, 32'(1) << flag, (flag < 8) ? 4'h1 : 4'h2, 0, 0, response);
+        check_status($sformatf("%s: after a STATUS write of bit %0d alone", what, flag));
+      end
+    end
+    clear_status();
+  endtask
+
   task automatic check_drops(input string what);
     logic [31:0] data;
     read_register(ADDR_DROPS, data);
@@ -1272,6 +1306,7 @@ module banian_msd_tb;
     expect_flag(PACKET_NO_TLAST, 1'b1, "packet ended by a newer tag");
     expect_flag(RXV_STALE, 1'b1, "stale beats");
     check_drops("after the constellations");
+    check_status_clearing("flags of the constellations");
   endtask
 
   // LLR back-pressure with stalls, after a full channel
@@ -1543,7 +1578,7 @@ module banian_msd_tb;
     read_expect(ADDR_SETTINGS, 32'h0000_0052, 32'h0000_00F7, "SETTINGS after a locked write");
     read_expect(ADDR_LLR_SCALE, 32'h0000_0600, 32'h0000_FFFF, "LLR_SCALE after a locked write");
     expect_flag(SETTINGS_LOCKED, 1'b1, "locked write");
-    clear_status();
+    check_status_clearing("SETTINGS_LOCKED");
     expect_flag(SETTINGS_LOCKED, 1'b0, "SETTINGS_LOCKED cleared");
 
     start_full_channel(case_channel[CASE_QAM16], 4'd5);
@@ -1603,7 +1638,7 @@ module banian_msd_tb;
     expect_flag(RXV_FAILED, 1'b1, "packet 5 dropped");
     expect_flag(ARM_DISCARDED, 1'b1, "packet 5 never started");
     check_drops("packet 5 dropped");
-    clear_status();
+    check_status_clearing("flags of the failed packet 5");
     program_case(4'd6, CASE_QAM16);
     start_packet(CASE_QAM16, 4'd6, case_count[CASE_QAM16], 1'b1, -1);
     wait_drained("packet 6", 40000);
@@ -1631,6 +1666,7 @@ module banian_msd_tb;
     expect_flag(PACKET_NO_TLAST, 1'b1, "running packet 7 ended by packet 8");
     check_status("after the aborted channels");
     check_drops("after the aborted channels");
+    check_status_clearing("flags of the aborted channels");
   endtask
 
   // DR-3 and DR-8: early and missing chest_tlast and drops, with each event on both csr_clk phases. The block
@@ -1682,7 +1718,7 @@ module banian_msd_tb;
       expect_flag(RXV_FAILED, 1'b1, "failed packet");
       check_status("after a short channel");
       check_drops("after a short channel");
-      clear_status();
+      check_status_clearing("flags of a short channel");
 
       // a channel without tlast, then beats after its 3,984th, then its packet
       tag = 4'(2 + 4 * epoch);
@@ -1703,7 +1739,7 @@ module banian_msd_tb;
       wait_cycles(12);
       check_status("after a channel without tlast");
       check_drops("after a channel without tlast");
-      clear_status();
+      check_status_clearing("flags of a channel without tlast");
     end
 
     foreach (seen[flag]) begin
