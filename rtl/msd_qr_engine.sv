@@ -26,13 +26,13 @@ module msd_qr_engine (
 );
 
   // Schedule in cycles after a matrix enters slot 0; slot s holds the tone in cycles 16s to 16s+15.
-  // Layer k takes its least norm at rsqrt_time(k), normalizes five cycles later, and its remaining
+  // Layer k takes its least norm at rsqrt_time(k), normalizes six cycles later, and its remaining
   // columns (in rising index order, by rank) start on a projection lane at the lane times. The ops of
   // one lane start at least four cycles apart modulo 16, and so do the norms that meet in one argmin.
   localparam int SLOTS = 8;
   localparam int LAST = SLOTS - 1;
-  localparam logic [31:0] RSQRT_TIMES = {8'd111, 8'd85, 8'd55, 8'd19};
-  localparam logic [47:0] LANE_TIMES = {8'd93, 8'd65, 8'd37, 8'd67, 8'd31, 8'd27};
+  localparam logic [31:0] RSQRT_TIMES = {8'd113, 8'd86, 8'd57, 8'd19};
+  localparam logic [47:0] LANE_TIMES = {8'd95, 8'd67, 8'd39, 8'd68, 8'd32, 8'd28};
   localparam logic [11:0] LANE_LAYERS = {2'd2, 2'd1, 2'd0, 2'd1, 2'd0, 2'd0};
   localparam logic [11:0] LANE_RANKS = {2'd0, 2'd0, 2'd2, 2'd1, 2'd1, 2'd0};
   localparam logic [17:0] LANE_ENTRIES = {3'd5, 3'd3, 3'd2, 3'd4, 3'd1, 3'd0};
@@ -41,8 +41,8 @@ module msd_qr_engine (
 
   // unit latencies in cycles
   localparam int INPUT_COMPARE = 6;
-  localparam int RSQRT_YQ = 5;
-  localparam int RSQRT_DIAGONAL = 7;
+  localparam int RSQRT_YQ = 6;
+  localparam int RSQRT_DIAGONAL = 8;
   localparam int NORMALIZE_WRITE = 2;
   localparam int LANE_UPDATE = 7;
   localparam int LANE_ENTRY = 7;
@@ -192,19 +192,21 @@ module msd_qr_engine (
   logic signed [11:0] input_sample_re;
   logic signed [11:0] input_sample_im;
   logic [25:0]        input_norm;
-  logic [27:0]        least_norm [4];
+  logic [27:0]        next_norm [4];
+  logic [3:0]         next_pairs [4];
   logic [1:0]         least_index [4];
   logic               argmin_compare [4];
   logic               argmin_first [4];
   logic [27:0]        argmin_norm [4];
   logic [1:0]         argmin_index [4];
+  logic               rsqrt_take;
   logic [27:0]        rsqrt_norm;
+  logic [3:0]         rsqrt_pairs;
   logic [13:0]        rsqrt_yq;
   logic [3:0]         rsqrt_shift;
   logic               rsqrt_zero;
   logic [11:0]        rsqrt_rdiag;
   logic [11:0]        rsqrt_rinv;
-  logic               normalize_first;
   logic signed [14:0] normalize_re [2];
   logic signed [14:0] normalize_im [2];
   logic signed [10:0] normalized_re [2];
@@ -259,7 +261,8 @@ module msd_qr_engine (
       .first(argmin_first[k]),
       .norm(argmin_norm[k]),
       .index(argmin_index[k]),
-      .least_norm(least_norm[k]),
+      .next_norm(next_norm[k]),
+      .next_pairs(next_pairs[k]),
       .least_index(least_index[k])
     );
   end
@@ -267,7 +270,9 @@ module msd_qr_engine (
   msd_qr_rsqrt u_rsqrt (
     .clk(clk),
     .run(run),
+    .take(rsqrt_take),
     .norm(rsqrt_norm),
+    .pairs(rsqrt_pairs),
     .yq(rsqrt_yq),
     .shift(rsqrt_shift),
     .zero(rsqrt_zero),
@@ -278,7 +283,6 @@ module msd_qr_engine (
   msd_qr_normalize u_normalize (
     .clk(clk),
     .run(run),
-    .first(normalize_first),
     .yq(rsqrt_yq),
     .shift(rsqrt_shift),
     .zero(rsqrt_zero),
@@ -344,31 +348,32 @@ module msd_qr_engine (
     end
   end
 
-  // reciprocal square root input
+  // The reciprocal square root input is registered from the argmin next state in the cycle of the
+  // last compare, so neither the select nor the compare sits in front of the normalizing shift.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int k = 0; k < 4; k++) begin
+        if (phase_hot[phase_of(rsqrt_time(k) - 1)]) begin
+          rsqrt_norm <= next_norm[k];
+          rsqrt_pairs <= next_pairs[k];
+        end
+      end
+    end
+  end
+
   always_comb begin
-    rsqrt_norm = least_norm[0];
-    for (int k = 1; k < 4; k++) begin
-      if (phase_hot[phase_of(rsqrt_time(k))]) begin
-        rsqrt_norm = least_norm[k];
+    rsqrt_take = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (phase_hot[phase_of(rsqrt_time(k) + RSQRT_YQ - 1)]) begin
+        rsqrt_take = 1'b1;
       end
     end
   end
 
   // Operands are registered one cycle ahead from the next state of the slots, so the wide selects
   // do not sit in front of the multipliers. A row read at time T is taken at T - 1 from the next
-  // state at the position it will have at T, with the order as it stands at T - 1.
-  always_comb begin
-    normalize_first = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        if (pair == 0 && phase_hot[phase_of(normalize_time(k) + pair)]) begin
-          normalize_first = 1'b1;
-        end
-      end
-    end
-  end
-
-  // normalization inputs
+  // state at the position it will have at T, with the order as it stands at T - 1. These are the
+  // normalization inputs.
   always_ff @(posedge clk) begin
     if (run) begin
       for (int k = 0; k < 3; k++) begin
@@ -616,8 +621,8 @@ module msd_qr_engine (
     end
   endfunction
 
-  // The last layer picks its column at the very end of slot 6, too late for the move into slot 7, but
-  // its pick is simply the one column left after the first three layers.
+  // The last layer takes its norm only after the move into slot 7, but its pick is simply the one
+  // column left after the first three layers, so slot 7 is loaded in that order.
   logic [7:0] sorted;
 
   assign sorted = {member(remaining(order[LAST-1], 2), 0), order[LAST-1][5:0]};

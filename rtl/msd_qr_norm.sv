@@ -29,6 +29,28 @@ module msd_qr_norm #(
   logic                          first_square;
   logic [SUM_WIDTH-1:0]          total;
 
+  // Up to eight terms are reduced by carry-save stages to two, so one carry-propagate add remains.
+  // Unused terms are zero.
+  function automatic logic [2*SUM_WIDTH-1:0] compress(logic [SUM_WIDTH-1:0] a, logic [SUM_WIDTH-1:0] b, logic [SUM_WIDTH-1:0] c);
+    return {SUM_WIDTH'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [SUM_WIDTH-1:0] add_terms(logic [SUM_WIDTH-1:0] terms [8]);
+    logic [2*SUM_WIDTH-1:0] first_left;
+    logic [2*SUM_WIDTH-1:0] first_right;
+    logic [2*SUM_WIDTH-1:0] second_left;
+    logic [2*SUM_WIDTH-1:0] second_right;
+    logic [2*SUM_WIDTH-1:0] third;
+    logic [2*SUM_WIDTH-1:0] fourth;
+    first_left = compress(terms[0], terms[1], terms[2]);
+    first_right = compress(terms[3], terms[4], terms[5]);
+    second_left = compress(first_left[SUM_WIDTH-1:0], first_left[2*SUM_WIDTH-1:SUM_WIDTH], first_right[SUM_WIDTH-1:0]);
+    second_right = compress(first_right[2*SUM_WIDTH-1:SUM_WIDTH], terms[6], terms[7]);
+    third = compress(second_left[SUM_WIDTH-1:0], second_left[2*SUM_WIDTH-1:SUM_WIDTH], second_right[SUM_WIDTH-1:0]);
+    fourth = compress(third[SUM_WIDTH-1:0], third[2*SUM_WIDTH-1:SUM_WIDTH], second_right[2*SUM_WIDTH-1:SUM_WIDTH]);
+    return fourth[SUM_WIDTH-1:0] + fourth[2*SUM_WIDTH-1:SUM_WIDTH];
+  endfunction
+
   assign low_re = {1'b0, sample_re[LOW-1:0]};
   assign low_im = {1'b0, sample_im[LOW-1:0]};
 
@@ -39,8 +61,8 @@ module msd_qr_norm #(
       part_re <= sample_re * low_re;
       part_im <= sample_im * low_im;
       first_parts <= first;
-      square <= (SUM_WIDTH'(high_re) << LOW) + SUM_WIDTH'(part_re) + (SUM_WIDTH'(high_im) << LOW) +
-                SUM_WIDTH'(part_im);
+      square <= add_terms('{SUM_WIDTH'(high_re) << LOW, SUM_WIDTH'(part_re), SUM_WIDTH'(high_im) << LOW,
+                             SUM_WIDTH'(part_im), '0, '0, '0, '0});
       first_square <= first_parts;
       total <= (first_square ? START : total) + square;
     end

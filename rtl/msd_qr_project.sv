@@ -51,6 +51,50 @@ module msd_qr_project (
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
 
+  // Up to eight terms are reduced by carry-save stages to two, so one carry-propagate add remains.
+  // Unused terms are zero.
+  function automatic logic [57:0] compress(logic [28:0] a, logic [28:0] b, logic [28:0] c);
+    return {29'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [28:0] add_terms(logic [28:0] terms [8]);
+    logic [57:0] first_left;
+    logic [57:0] first_right;
+    logic [57:0] second_left;
+    logic [57:0] second_right;
+    logic [57:0] third;
+    logic [57:0] fourth;
+    first_left = compress(terms[0], terms[1], terms[2]);
+    first_right = compress(terms[3], terms[4], terms[5]);
+    second_left = compress(first_left[28:0], first_left[57:29], first_right[28:0]);
+    second_right = compress(first_right[57:29], terms[6], terms[7]);
+    third = compress(second_left[28:0], second_left[57:29], second_right[28:0]);
+    fourth = compress(third[28:0], third[57:29], second_right[57:29]);
+    return fourth[28:0] + fourth[57:29];
+  endfunction
+
+  // Up to eight terms are reduced by carry-save stages to two, so one carry-propagate add remains.
+  // Unused terms are zero.
+  function automatic logic [59:0] compress_wide(logic [29:0] a, logic [29:0] b, logic [29:0] c);
+    return {30'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [29:0] add_wide_terms(logic [29:0] terms [8]);
+    logic [59:0] first_left;
+    logic [59:0] first_right;
+    logic [59:0] second_left;
+    logic [59:0] second_right;
+    logic [59:0] third;
+    logic [59:0] fourth;
+    first_left = compress_wide(terms[0], terms[1], terms[2]);
+    first_right = compress_wide(terms[3], terms[4], terms[5]);
+    second_left = compress_wide(first_left[29:0], first_left[59:30], first_right[29:0]);
+    second_right = compress_wide(first_right[59:30], terms[6], terms[7]);
+    third = compress_wide(second_left[29:0], second_left[59:30], second_right[29:0]);
+    fourth = compress_wide(third[29:0], third[59:30], second_right[59:30]);
+    return fourth[29:0] + fourth[59:30];
+  endfunction
+
   assign dot_v_re_low = {1'b0, dot_v_re[7:0]};
   assign dot_v_im_low = {1'b0, dot_v_im[7:0]};
 
@@ -64,10 +108,10 @@ module msd_qr_project (
       dot_im_im_low <= dot_q_im * dot_v_im_low;
       dot_re_im_low <= dot_q_re * dot_v_im_low;
       dot_im_re_low <= dot_q_im * dot_v_re_low;
-      row_re <= (29'(dot_re_re_high) <<< 8) + 29'(dot_re_re_low) + (29'(dot_im_im_high) <<< 8) +
-                29'(dot_im_im_low);
-      row_im <= (29'(dot_re_im_high) <<< 8) + 29'(dot_re_im_low) - (29'(dot_im_re_high) <<< 8) -
-                29'(dot_im_re_low);
+      row_re <= add_terms('{29'(dot_re_re_high) <<< 8, 29'(dot_re_re_low), 29'(dot_im_im_high) <<< 8,
+                            29'(dot_im_im_low), '0, '0, '0, '0});
+      row_im <= add_terms('{29'(dot_re_im_high) <<< 8, 29'(dot_re_im_low), ~(29'(dot_im_re_high) <<< 8),
+                            ~29'(dot_im_re_low), 29'sd2, '0, '0, '0});
       sum_re <= (started[2] ? 29'sd512 : sum_re) + row_re;
       sum_im <= (started[2] ? 29'sd512 : sum_im) + row_im;
     end
@@ -111,17 +155,18 @@ module msd_qr_project (
   assign r_re = clamp_entry(coefficient_re);
   assign r_im = clamp_entry(coefficient_im);
 
-  // update, with the products split over the low and high halves of q as above
-  logic signed [6:0]  update_q_re_low;
-  logic signed [6:0]  update_q_im_low;
-  logic signed [21:0] update_re_re_high;
-  logic signed [21:0] update_im_im_high;
-  logic signed [21:0] update_re_im_high;
-  logic signed [21:0] update_im_re_high;
-  logic signed [23:0] update_re_re_low;
-  logic signed [23:0] update_im_im_low;
-  logic signed [23:0] update_re_im_low;
-  logic signed [23:0] update_im_re_low;
+  // update, with each product split over three slices of q (bits 10:8, 7:4 and 3:0)
+  function automatic logic signed [4:0] slice_of(logic signed [10:0] value, int slice);
+    if (slice == 2) begin
+      return 5'($signed(value[10:8]));
+    end
+    return {1'b0, 4'(value >> (4 * slice))};
+  endfunction
+
+  logic signed [21:0] update_re_re [3];
+  logic signed [21:0] update_im_im [3];
+  logic signed [21:0] update_re_im [3];
+  logic signed [21:0] update_im_re [3];
   logic signed [14:0] old_re;
   logic signed [14:0] old_im;
   logic signed [29:0] base_re;
@@ -131,25 +176,22 @@ module msd_qr_project (
   logic signed [29:0] residual_re;
   logic signed [29:0] residual_im;
 
-  assign update_q_re_low = {1'b0, update_q_re[5:0]};
-  assign update_q_im_low = {1'b0, update_q_im[5:0]};
-
   always_ff @(posedge clk) begin
     if (run) begin
-      update_re_re_high <= coefficient_re * $signed(update_q_re[10:6]);
-      update_im_im_high <= coefficient_im * $signed(update_q_im[10:6]);
-      update_re_im_high <= coefficient_re * $signed(update_q_im[10:6]);
-      update_im_re_high <= coefficient_im * $signed(update_q_re[10:6]);
-      update_re_re_low <= coefficient_re * update_q_re_low;
-      update_im_im_low <= coefficient_im * update_q_im_low;
-      update_re_im_low <= coefficient_re * update_q_im_low;
-      update_im_re_low <= coefficient_im * update_q_re_low;
+      for (int slice = 0; slice < 3; slice++) begin
+        update_re_re[slice] <= coefficient_re * slice_of(update_q_re, slice);
+        update_im_im[slice] <= coefficient_im * slice_of(update_q_im, slice);
+        update_re_im[slice] <= coefficient_re * slice_of(update_q_im, slice);
+        update_im_re[slice] <= coefficient_im * slice_of(update_q_re, slice);
+      end
       old_re <= update_v_re;
       old_im <= update_v_im;
-      product_re <= (30'(update_re_re_high) <<< 6) + 30'(update_re_re_low) -
-                    (30'(update_im_im_high) <<< 6) - 30'(update_im_im_low);
-      product_im <= (30'(update_re_im_high) <<< 6) + 30'(update_re_im_low) +
-                    (30'(update_im_re_high) <<< 6) + 30'(update_im_re_low);
+      product_re <= add_wide_terms('{30'(update_re_re[2]) <<< 8, 30'(update_re_re[1]) <<< 4,
+                                     30'(update_re_re[0]), ~(30'(update_im_im[2]) <<< 8),
+                                     ~(30'(update_im_im[1]) <<< 4), ~30'(update_im_im[0]), 30'sd3, '0});
+      product_im <= add_wide_terms('{30'(update_re_im[2]) <<< 8, 30'(update_re_im[1]) <<< 4,
+                                     30'(update_re_im[0]), 30'(update_im_re[2]) <<< 8,
+                                     30'(update_im_re[1]) <<< 4, 30'(update_im_re[0]), '0, '0});
       // v - rnd(w, 10) = floor((1024 v + 511 - w) / 1024)
       base_re <= 30'($signed({old_re, 10'd511}));
       base_im <= 30'($signed({old_im, 10'd511}));

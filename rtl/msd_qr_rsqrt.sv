@@ -2,12 +2,15 @@
 //
 // A norm n is normalized by an even shift 2z into [2^26, 2^28), a 64-entry table gives the seed g and
 // its rounded square, and one Newton step gives yq = 1/sqrt(n') in U(15,14). The same pipeline then
-// forms R[k][k] = sqrt(n) and the stored reciprocal. One request may enter every cycle; yq, z and the
-// zero flag leave five cycles after the request, rinv and rdiag seven cycles after it.
+// forms R[k][k] = sqrt(n) and the stored reciprocal. The leading zero pairs of n come with it from the
+// argmin. One request may enter every cycle. yq, z and the zero flag leave six cycles after the
+// request and are held until the next take, rinv and rdiag leave eight cycles after it.
 module msd_qr_rsqrt (
   input  logic        clk,
   input  logic        run,
+  input  logic        take,
   input  logic [27:0] norm,
+  input  logic [3:0]  pairs,
   output logic [13:0] yq,
   output logic [3:0]  shift,
   output logic        zero,
@@ -18,25 +21,68 @@ module msd_qr_rsqrt (
   // 49152 - rnd(m16 * a16, 16) is taken as (CORRECTION_BASE - m16 * a16) >> 16
   localparam logic [31:0] CORRECTION_BASE = 32'd3221258239;
 
+  // Up to eight terms are reduced by carry-save stages to two, so one carry-propagate add remains.
+  // Unused terms are zero.
+  function automatic logic [63:0] compress(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    return {32'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [31:0] add_terms(logic [31:0] terms [8]);
+    logic [63:0] first_left;
+    logic [63:0] first_right;
+    logic [63:0] second_left;
+    logic [63:0] second_right;
+    logic [63:0] third;
+    logic [63:0] fourth;
+    first_left = compress(terms[0], terms[1], terms[2]);
+    first_right = compress(terms[3], terms[4], terms[5]);
+    second_left = compress(first_left[31:0], first_left[63:32], first_right[31:0]);
+    second_right = compress(first_right[63:32], terms[6], terms[7]);
+    third = compress(second_left[31:0], second_left[63:32], second_right[31:0]);
+    fourth = compress(third[31:0], third[63:32], second_right[63:32]);
+    return fourth[31:0] + fourth[63:32];
+  endfunction
+
+  function automatic logic [59:0] compress_wide(logic [29:0] a, logic [29:0] b, logic [29:0] c);
+    return {30'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [29:0] add_wide_terms(logic [29:0] terms [8]);
+    logic [59:0] first_left;
+    logic [59:0] first_right;
+    logic [59:0] second_left;
+    logic [59:0] second_right;
+    logic [59:0] third;
+    logic [59:0] fourth;
+    first_left = compress_wide(terms[0], terms[1], terms[2]);
+    first_right = compress_wide(terms[3], terms[4], terms[5]);
+    second_left = compress_wide(first_left[29:0], first_left[59:30], first_right[29:0]);
+    second_right = compress_wide(first_right[59:30], terms[6], terms[7]);
+    third = compress_wide(second_left[29:0], second_left[59:30], second_right[29:0]);
+    fourth = compress_wide(third[29:0], third[59:30], second_right[59:30]);
+    return fourth[29:0] + fourth[59:30];
+  endfunction
+
   // normalize
   logic [27:11] normalized;
   logic [3:0]  shift_1;
   logic        zero_1;
-  logic [3:0]  leading_pairs;
+  // shift by 2z as four fixed steps
+  logic [27:0] shifted;
 
   always_comb begin
-    leading_pairs = 4'd0;
-    for (int pairs = 1; pairs <= 13; pairs++) begin
-      if ((norm >> (28 - 2 * pairs)) == 28'd0) begin
-        leading_pairs = 4'(pairs);
+    shifted = norm;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (pairs[bit_index]) begin
+        shifted = shifted << (2 << bit_index);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (run) begin
-      normalized <= 17'((norm << (2 * leading_pairs)) >> 11);
-      shift_1 <= leading_pairs;
+      normalized <= shifted[27:11];
+      shift_1 <= pairs;
       zero_1 <= norm == 28'd0;
     end
   end
@@ -118,11 +164,30 @@ module msd_qr_rsqrt (
     endcase
   end
 
-  // The Newton products are split over the halves of one operand. m16 * a16 is formed as the
-  // unrounded mantissa times both halves of a16 plus a16 itself when the rounding bit is set.
+  // The Newton products are split over slices of one operand. m16 * a16 is formed as the unrounded
+  // mantissa times the four 4-bit slices of a16, plus a16 itself when the rounding bit is set.
+  logic [11:0] seed_table;
+  logic [15:0] seed_square_table;
+  logic [15:0] upper_table;
+  logic        round_table;
+  logic [16:0] mantissa_table;
+  logic [3:0]  shift_table;
+  logic        zero_table;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      seed_table <= seed;
+      seed_square_table <= seed_square;
+      upper_table <= normalized[27:12];
+      round_table <= normalized[11];
+      mantissa_table <= 17'(normalized[27:12]) + 17'(normalized[11]);
+      shift_table <= shift_1;
+      zero_table <= zero_1;
+    end
+  end
+
   logic [11:0] seed_2;
-  logic [23:0] square_high_2;
-  logic [23:0] square_low_2;
+  logic [19:0] square_part_2 [4];
   logic [15:0] square_round_2;
   logic [16:0] mantissa_2;
   logic [3:0]  shift_2;
@@ -130,13 +195,14 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      seed_2 <= seed;
-      square_high_2 <= 24'(normalized[27:12]) * 24'(seed_square[15:8]);
-      square_low_2 <= 24'(normalized[27:12]) * 24'(seed_square[7:0]);
-      square_round_2 <= normalized[11] ? seed_square : 16'd0;
-      mantissa_2 <= 17'(normalized[27:12]) + 17'(normalized[11]);
-      shift_2 <= shift_1;
-      zero_2 <= zero_1;
+      seed_2 <= seed_table;
+      for (int slice = 0; slice < 4; slice++) begin
+        square_part_2[slice] <= 20'(upper_table) * 20'(seed_square_table[4 * slice +: 4]);
+      end
+      square_round_2 <= round_table ? seed_square_table : 16'd0;
+      mantissa_2 <= mantissa_table;
+      shift_2 <= shift_table;
+      zero_2 <= zero_table;
     end
   end
 
@@ -148,8 +214,9 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      correction_3 <= 16'((CORRECTION_BASE - (32'(square_high_2) << 8) - 32'(square_low_2) -
-                           32'(square_round_2)) >> 16);
+      correction_3 <= 16'(add_terms('{CORRECTION_BASE + 32'd5, ~(32'(square_part_2[3]) << 12),
+                                      ~(32'(square_part_2[2]) << 8), ~(32'(square_part_2[1]) << 4),
+                                      ~32'(square_part_2[0]), ~32'(square_round_2), '0, '0}) >> 16);
       seed_3 <= seed_2;
       mantissa_3 <= mantissa_2;
       shift_3 <= shift_2;
@@ -182,7 +249,7 @@ module msd_qr_rsqrt (
   logic        zero_5;
 
   always_ff @(posedge clk) begin
-    if (run) begin
+    if (run && take) begin
       yq_5 <= 14'(((28'(step_high_4) << 8) + 28'(step_low_4) + 28'd4096) >> 13);
       mantissa_5 <= mantissa_4;
       shift_5 <= shift_4;
@@ -201,17 +268,17 @@ module msd_qr_rsqrt (
     reciprocal = (15'(yq) + (15'd1 << (4'd9 - shift_5))) >> (4'd10 - shift_5);
   end
 
-  // The diagonal product is registered as two partial products of the halves of yq and summed with
-  // its rounding constant in a seventh stage.
-  logic [23:0] diagonal_high_6;
-  logic [23:0] diagonal_low_6;
+  // The diagonal product is registered as four partial products of 4-bit slices of yq and summed
+  // with its rounding constant in an eighth stage.
+  logic [20:0] diagonal_part_6 [4];
   logic [11:0] rinv_6;
   logic [3:0]  shift_6;
 
   always_ff @(posedge clk) begin
     if (run) begin
-      diagonal_high_6 <= 24'(mantissa_5) * 24'(yq[13:7]);
-      diagonal_low_6 <= 24'(mantissa_5) * 24'(yq[6:0]);
+      for (int slice = 0; slice < 4; slice++) begin
+        diagonal_part_6[slice] <= 21'(mantissa_5) * 21'(4'(yq >> (4 * slice)));
+      end
       shift_6 <= shift_5;
       if (zero_5 || shift_5 > 4'd8 || reciprocal > 15'd4095) begin
         rinv_6 <= 12'd4095;
@@ -226,8 +293,9 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      diagonal_7 <= (30'(diagonal_high_6) << 7) + 30'(diagonal_low_6) +
-                    (30'd1 << (5'd15 + 5'(shift_6)));
+      diagonal_7 <= add_wide_terms('{30'(diagonal_part_6[3]) << 12, 30'(diagonal_part_6[2]) << 8,
+                                     30'(diagonal_part_6[1]) << 4, 30'(diagonal_part_6[0]),
+                                     30'd1 << (5'd15 + 5'(shift_6)), '0, '0, '0});
       shift_7 <= shift_6;
       rinv <= rinv_6;
     end
