@@ -324,7 +324,8 @@ synchronizer. Matrix fields are packed as below everywhere.
 ``h_ready`` are both high, and a result is held until ``out_ready``. With ``out_ready`` high the engine
 takes a matrix every 16 cycles. Tones leave in the order they entered.
 
-``msd_detector``: ``issue`` (one cycle, at most once in 8 cycles), ``issue_x[95:0]``,
+``msd_detector``: ``scan_en`` for its clock gates, ``issue`` (one cycle, only in the frame's issue cycle),
+``issue_x[95:0]``,
 ``issue_user[4:0]``, ``issue_last``, ``issue_const[2:0]``, ``issue_scale[15:0]``, and the context
 ``ctx_q``, ``ctx_rdiag``, ``ctx_roff``, ``ctx_rinv``, ``ctx_order``, which stay stable from the issue cycle
 through the seven cycles after it. Out: ``out_valid`` (one cycle, exactly ``DETECT_LATENCY`` cycles after
@@ -335,37 +336,47 @@ through the seven cycles after it. Out: ``out_valid`` (one cycle, exactly ``DETE
 with the detector's outputs writes the FIFO, and the AXI4-Stream side drives the ``llr_*`` ports. A credit
 returns when its beat leaves.
 
+QR engine
+---------
+
+A tone moves through eight 16-cycle slots that advance together, so eight tones are in flight and one
+leaves every 16 cycles, 124 cycles after its matrix was taken. The slots share one reciprocal square root
+unit for all four layers, a normalization unit that scales two rows a cycle and two projection lanes, on
+a fixed schedule within the 16 cycles (square roots at cycles 19, 57, 86 and 113 of a tone's life).
+Every product wider than about 8 bits is formed as sliced partial products and summed in carry-save
+stages over two cycles. The engine stops only when a finished tone waits for the tone store, which the
+store's two-tone buffer and its one-write-per-8-cycles drain never let happen.
+
 Latency
 -------
 
 Latency runs from the rxv handshake to the llr handshake of the same tone with ``llr_tready`` high. The
-bound is 40 cycles.
+bound is 40 cycles. The beat is accepted in the issue cycle, the detector gives its result exactly
+``DETECT_LATENCY`` = 34 cycles later, and the LLR FIFO's head register adds one, so the latency is 35
+cycles whenever the FIFO is empty. Every multiplier wider than about 8 by 8 bits takes two stages at
+1.0 GHz, which is why the detector needs more cycles than the first plan's 34 in total.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
-   * - input register
-     - 1
-   * - rotation of the first-detected layer
-     - 4
-   * - normalization by 1/K
-     - 2
-   * - reciprocal scaling and candidate list
-     - 4
-   * - layers 2, 1 and 0: cancel, scale, slice (4 each)
-     - 12
-   * - distance completion
-     - 3
-   * - minimum and per-bit minimum trees
-     - 4
-   * - LLR scale, clip and reorder
-     - 3
+     - unit
+   * - rotation, the first-detected layer first, each product split in two partial products
+     - ``msd_det_rotate``
+   * - normalization by 1/K, split in two partial products
+     - ``msd_det_normalize``
+   * - reciprocal scaling of layer 3 and the candidate list, with the products that all branches share
+     - ``msd_det_candidates``
+   * - layers 2, 1 and 0: cancel, scale, slice; distance terms
+     - ``msd_det_branch``
+   * - least distance per bit over the valid branches, LLR scale, clip and reorder
+     - ``msd_det_select``
    * - output register
-     - 1
-   * - total
-     - 34
+     - ``msd_llr_out``
+
+The detector's units share multipliers between the stages of different tones, which relies on issues
+being a whole number of frames apart. The frame schedule gives exactly that, since beats are accepted
+only in the issue cycle.
 
 Clocks, resets and modes
 ------------------------
