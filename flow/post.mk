@@ -1,0 +1,41 @@
+# Stages after placement (scan, clock tree, routing) and the checks on their results
+
+.PHONY: scan cts route scan-sim four-state vt-share clock-report
+
+scan: $(BUILD_DIR)/scan.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/final.odb
+
+stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
+settings_scan = $(settings_place)
+settings_cts = $(settings_place)
+settings_route = $(settings_floorplan) $(shell klayout -v)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
+	$(call stage,scan)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
+	$(call stage,cts)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
+	$(call stage,route)
+
+# own checks
+scan-sim: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --work $(BUILD_DIR)/scan_sim
+
+four-state:
+	WORK=$(BUILD_DIR)/four_state scripts/four_state_sim.sh
+
+vt-share: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/final.odb
+
+# One corner a session, because with two loaded csr_clk mixes their latencies.
+clock-report: $(BUILD_DIR)/final.odb
+	for corner in SS FF; do \
+	  DESIGN_DB=$(BUILD_DIR)/final.odb CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/clock_report.tcl || exit 1; \
+	done

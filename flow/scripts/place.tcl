@@ -1,0 +1,61 @@
+# place: global placement, electrical repair and detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build/pdn.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+
+# wire estimates
+# The platform's clock estimate (51 ohm/um) is far above M5 (19 ohm/um), where the tree will run.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# netlist preparation
+repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+remove_buffers
+buffer_ports
+
+# global placement
+# At this density the logic band below the macros holds the planned cell area with room to
+# spare, so cells gather there and at the channel mouths instead of over the empty core. The
+# strips beside the outer macros have no blockage, so a larger netlist can still spill into them.
+set place_density 0.60
+global_placement -density $place_density -timing_driven -routability_driven
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -scenes SS -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/place_setup.rpt
+report_checks -scenes FF -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+foreach {corner side} {SS max FF min} {
+  set scene [sta::find_scene $corner]
+  utl::info FLW 301 [format "%s %s: worst slack %s ps, total negative slack %s ps" $corner $side \
+    [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
+}
+report_design_area
+
+write_db $build/place.odb
+
+# picture
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
