@@ -123,10 +123,13 @@ reason for none) and the test or run that shows it.
      - Internal flops take a reset whose assertion is also synchronized to their clock; the asynchronous
        reset only gates ready and valid outputs.
      - reset synchronizer structure (two flops with asynchronous clear, then a plain flop); bench runs
-       with resets in mid-traffic
+       with resets in mid-traffic; sign-off's reset crossing scheme in the first full pass
    * - R2-4
      - AXI4-Lite delays referred to the internal ``csr_clk`` can hide the clock latency from the ``clk``
        port to the gate, so input hold and output setup are judged optimistically.
      - serious
-     - Resolved in the constraints; see the comment on the AXI4-Lite budgets in ``constraints/func.sdc``.
-     - sign-off timing in the first full pass
+     - No change. The AXI4-Lite delays are set with ``at_mean_arrival csr_clk``, which after the tree
+       refers them to a CSR register's clock pin, so they count from the CSR clock edge as it reaches
+       the block's registers, the latency through the gate included, as every other port's budget does.
+       ``-source_latency_included`` would drop the latency up to the gate and hand it to the outside.
+     - OpenSTA trial of both forms; sign-off timing in the first full pass
