@@ -25,11 +25,11 @@ figures are from commit `ba9f2c9`; the placement figures are from run 04 on the 
 | QR throughput | 16 cycles a tone | 16.000 | bench, workload run |
 | latency, rxv to llr | at most 40 cycles | 35 | bench, all runs |
 | LLRs bit-exact to the model | every beat | every beat of eleven runs | bench |
-| setup at SS | no negative slack | PLACE_WNS ps (TNS PLACE_TNS ns), placed, ideal clocks | run 04 |
-| hold at FF | no negative slack | PLACE_HOLD ps, placed, ideal clocks | run 04 |
-| SLVT share | at most 35% of cells | PLACE_SLVT% | run 04 |
-| utilization | 46% at about 1.3:1 | PLACE_UTIL% placed, on a 380 x 292 um core | run 04 |
-| placed cells | about 50,000 | PLACE_CELLS | run 04 |
+| setup at SS | no negative slack | -1,012 ps (TNS -87 ns), placed, ideal clocks | run 04 |
+| hold at FF | no negative slack | -5.1 ps on SRAM inputs, placed, before hold repair | run 04 |
+| SLVT share | at most 35% of cells | 7.3% | run 04 |
+| utilization | 46% at about 1.3:1 | 43% placed (47,193 um2 on a 380 x 292 um core) | run 04 |
+| placed cells | about 50,000 | 157,467 | run 04 |
 | pins | written order, south and west | held by the floorplan check | run 04 |
 | routing layers | signals M1 to M7, M8/M9 grid | set in the flow; not routed yet | |
 | static IR drop | at most 3% per rail | not run | |
@@ -40,7 +40,8 @@ the testbench with bit-exact LLRs, throughput and latency; mutants (27 of 30 and
 constraints by mode; the floorplan, power grid and placement stages; the early sign-off run.
 
 Open, each in `signoff/pending` or `runs/`:
-- setup timing at placement misses the 5% band (the QR engine's products and sums);
+- setup timing at placement misses the 5% band: long wires inside the QR engine's shared units, and the
+  reset paths to the AXI4-Lite ready and valid outputs (run 04);
 - the cell count is about three times the planned 50,000, so the branch count is 2, and the outline
   has grown to keep 46% utilization;
 - scan stitching, clock tree, routing, GDS, hand-off views and the whole sign-off run;
