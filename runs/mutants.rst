@@ -1,0 +1,35 @@
+Mutant runs
+===========
+
+``signoff run signoff/banian_msd.toml --only mutants`` on the two-branch RTL. The first draw caught 26
+of 30 mutants over all modules and 17 of 20 in control logic; a bench check on STATUS writes that must
+clear nothing was added for the surviving mutant in ``msd_csr`` (a clear of RXV_FIRST sent on every
+write), and the second run caught 27 of 30 and 18 of 20 (bars 26 and 14).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 486 s
+
+The survivors left are listed here with the reason that no test at the ports reaches them. Each was
+traced over all eleven bench runs with a probe in a scratch build, not in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``msd_tone_store``: the result buffer loads an entry without a push
+     - The buffer never holds two results: the QR engine gives one every 16 cycles and the buffer writes
+       each out within 9 cycles. The probe saw no cycle with the buffer full.
+   * - ``msd_qr_project``: a bit of the held value in ``if (run)`` stuck at 1; ``run`` stuck at 1
+     - The value is held only while the QR engine is stalled, and it stalls only when the tone store
+       refuses a result, which the buffer above never does.
+   * - ``msd_clock_gate``: the clock of LLR FIFO entry 2 inverted
+     - The entry's data and enable come from rising-edge flops and hold for the whole cycle, and it is
+       never read in the cycle it is written, so a zero-delay simulation stores the same value.
+   * - ``msd_packet_ctrl``: the tone counter resets to 64
+     - After a core reset no channel is held, and every channel start and release sets the counter to 0
+       before a beat can be issued. The core reset run checks that the first packet after a reset
+       detects tones 0, 1, 2 and so on bit-exactly.
+
+These four are kept as known weaknesses of the bench rather than tested by changing the design.
