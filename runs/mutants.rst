@@ -1,10 +1,11 @@
 Mutant runs
 ===========
 
-``signoff run signoff/banian_msd.toml --only mutants`` on the two-branch RTL. The first draw caught 26
-of 30 mutants over all modules and 17 of 20 in control logic; a bench check on STATUS writes that must
-clear nothing was added for the surviving mutant in ``msd_csr`` (a clear of RXV_FIRST sent on every
-write), and the second run caught 27 of 30 and 18 of 20 (bars 26 and 14).
+``signoff run signoff/banian_msd.toml --only mutants`` on the two-branch RTL. The first run (commit
+``8c171b8``) caught 26 of 30 mutants over all modules and 19 of 20 in control logic. A bench check on
+STATUS writes that must clear nothing was then added for the surviving mutant in ``msd_csr`` (a clear of
+RXV_FIRST sent on every write). The run of ``make ci`` on a clean clone of commit ``412df23``, whose
+pipelined RTL gives a different draw, caught 26 of 30 and 18 of 20, against bars of 26 and 14.
 
 .. code-block:: text
 

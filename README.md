@@ -36,7 +36,7 @@ figures are from commit `ba9f2c9`; the placement figures are from run 04 on the 
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; held by `signoff --early` | run 04 |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
-the testbench with bit-exact LLRs, throughput and latency; mutants (27 of 30 and 18 of 20 caught);
+the testbench with bit-exact LLRs, throughput and latency; mutants (26 of 30 and 18 of 20 caught, against bars of 26 and 14);
 constraints by mode; the floorplan, power grid and placement stages; the early sign-off run.
 
 Open, each in `signoff/pending` or `runs/`:
