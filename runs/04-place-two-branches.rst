@@ -30,3 +30,8 @@ Next: a denser placement to keep each unit together (run 05), then the QR engine
 paths; the reset-to-output paths need the port buffers sized up or a shorter gate.
 
 Not checked in this run: clock tree, routing, extraction.
+
+The floorplan check passed every item on this database (macro count, orientation MY R0 MY R0 MY R0 MY R0,
+north edge, 20.008 um channels, halos, channel blockages, pin sides and order, routing layers; scan
+chains expected missing) and failed as it should on the swapped pin order. ``signoff run --early`` on
+it passed placement (taps), exceptions, constrained and sdc in both modes, 37,480 timed endpoints.

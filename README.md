@@ -33,7 +33,7 @@ figures are from commit `ba9f2c9`; the placement figures are from run 04 on the 
 | pins | written order, south and west | held by the floorplan check | run 04 |
 | routing layers | signals M1 to M7, M8/M9 grid | set in the flow; not routed yet | |
 | static IR drop | at most 3% per rail | not run | |
-| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; held by `signoff --early` | run 04 |
+| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 04 |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
 the testbench with bit-exact LLRs, throughput and latency; mutants (26 of 30 and 18 of 20 caught, against bars of 26 and 14);
