@@ -2,8 +2,7 @@ Banian-MSD integration notes
 ============================
 
 These notes are for the modem's top level, which places four copies of ``banian_msd``, one for each
-80 MHz segment. The ports, registers and their behaviour are in the interface specification
-(``doc/interface.rst``).
+80 MHz segment. The ports, registers and their behaviour are in the Banian-MSD interface.
 
 Clocks
 ------

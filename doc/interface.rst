@@ -3,7 +3,7 @@ Banian-MSD interface
 
 This is what is seen at the ports and registers of ``banian_msd``, written so that a testbench can be
 built from it alone. The arithmetic that turns channels and received vectors into LLRs is in the
-specification (``doc/plan.rst``, Arithmetic) and in the NumPy model, which the LLRs must match bit for bit.
+Banian-MSD specification (section Arithmetic) and in the NumPy model, which the LLRs must match bit for bit.
 
 Ports
 -----

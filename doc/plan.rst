@@ -9,8 +9,7 @@ SS, 0.63 V, 100 C. The detection scheme is the sorted-QR detection with an ML te
 (Jung, "Design and Implementation of Efficient Symbol Detector for MIMO Spatial Multiplexing Systems",
 Sections III and IV), extended here with max-log LLRs over the candidate list.
 
-The ports, registers and the behaviour seen at them are in the interface specification
-(``doc/interface.rst``). This document covers the arithmetic, the units, memory, clocking and floorplan.
+The ports, registers and the behaviour seen at them are in the Banian-MSD interface. This document covers the arithmetic, the units, memory, clocking and floorplan.
 The NumPy model in ``model/`` is the executable form of the arithmetic below, and the RTL must be
 bit-exact to it.
 

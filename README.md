@@ -8,8 +8,8 @@ a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat 
 
 ![placed layout](runs/figures/place.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the design
-review is in `doc/design_review.rst`. The NumPy reference model is `model/msd_model.py`, and `runs/`
+The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
+interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model is `model/msd_model.py`, and `runs/`
 records every run that decided something.
 
 ## Status
