@@ -12,11 +12,8 @@ set reports $build/reports
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-set failed [catch {
-  tee -file $reports/congestion.rpt {
-    global_route -congestion_report_file $reports/congestion_markers.rpt -verbose
-  }
-} message]
+set grt_command [list global_route -congestion_report_file $reports/congestion_markers.rpt -verbose]
+set failed [catch {tee -file $reports/congestion.rpt $grt_command} message]
 if {$failed} {
   write_db $build/global_route_failed.odb
   error "Global routing left overflow, so detailed routing was not started. Usage by layer is in\
