@@ -5,15 +5,15 @@ SYSTEM_PYTHON ?= /usr/bin/python3
 
 .PHONY: ci model-test signoff-function signoff-early signoff check-vt
 
-ci: model-test signoff-function ci-flow check-floorplan-bad signoff-early
+ci: model-test signoff-function four-state four-state-bad ci-flow check-floorplan-bad signoff-early
 
 # reference model
 model-test:
 	$(SYSTEM_PYTHON) -m pytest -q model
 
-# lock, design, bench and mutants; coverage joins at RTL freeze
+# lock, design, bench, mutants and coverage
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 # constraints and taps on the placed database
 signoff-early: $(BUILD_DIR)/place.odb

@@ -1,6 +1,6 @@
 # Stages after placement (scan, clock tree, routing) and the checks on their results
 
-.PHONY: scan cts route scan-sim four-state vt-share clock-report
+.PHONY: scan cts route scan-sim four-state four-state-bad vt-share clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -29,6 +29,13 @@ scan-sim: $(BUILD_DIR)/final.odb
 
 four-state:
 	WORK=$(BUILD_DIR)/four_state scripts/four_state_sim.sh
+
+# The check must fail on RTL whose write address holding register has no reset.
+four-state-bad:
+	mkdir -p $(BUILD_DIR)/reports
+	! WORK=$(BUILD_DIR)/four_state_bad PATCH=tests/cases/four_state_bad.patch \
+	  scripts/four_state_sim.sh > $(BUILD_DIR)/reports/four_state_bad.txt
+	grep '^FAIL' $(BUILD_DIR)/reports/four_state_bad.txt
 
 vt-share: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/final.odb

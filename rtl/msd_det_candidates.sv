@@ -47,8 +47,22 @@ module msd_det_candidates #(
   output logic signed [20:0]                z0_im
 );
 
-  localparam int OFFSET_I [8] = '{0, 1, 0, 1, -1, 0, -1, 1};
-  localparam int OFFSET_Q [8] = '{0, 0, 1, 1, 0, -1, 1, -1};
+  // branch offsets in I and Q
+  function automatic int offset_i(input int branch);
+    case (branch)
+      1, 3, 7: return 1;
+      4, 6: return -1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int offset_q(input int branch);
+    case (branch)
+      2, 3, 6: return 1;
+      5, 7: return -1;
+      default: return 0;
+    endcase
+  endfunction
 
   logic signed [19:0] r23_operand;
   logic [11:0]        rinv_operand;
@@ -198,13 +212,16 @@ module msd_det_candidates #(
   // Branch points. An offset along the direction always stays inside the constellation (the direction
   // points inward at an edge); one against it leaves where a is on an edge. BPSK takes no Q offset.
   for (genvar b = 0; b < NUM_BRANCHES; b++) begin : gen_branch
+    localparam int OFFSET_I = offset_i(b);
+    localparam int OFFSET_Q = offset_q(b);
+
     always_comb begin
       if (stage[8]) begin
-        point_next[b] = level + ((OFFSET_I[b] == 0) ? 7'sd0 : (((OFFSET_I[b] > 0) == direction) ? 7'sd2 : -7'sd2));
-        valid_next[b] = (OFFSET_I[b] >= 0) | (~top & ~bottom);
+        point_next[b] = level + ((OFFSET_I == 0) ? 7'sd0 : (((OFFSET_I > 0) == direction) ? 7'sd2 : -7'sd2));
+        valid_next[b] = (OFFSET_I >= 0) | (~top & ~bottom);
       end else begin
-        point_next[b] = level + ((OFFSET_Q[b] == 0) ? 7'sd0 : (((OFFSET_Q[b] > 0) == direction) ? 7'sd2 : -7'sd2));
-        valid_next[b] = valid_re[b] & ((OFFSET_Q[b] == 0) | ((slice_const != 3'd0) & ((OFFSET_Q[b] > 0) | (~top & ~bottom))));
+        point_next[b] = level + ((OFFSET_Q == 0) ? 7'sd0 : (((OFFSET_Q > 0) == direction) ? 7'sd2 : -7'sd2));
+        valid_next[b] = valid_re[b] & ((OFFSET_Q == 0) | ((slice_const != 3'd0) & ((OFFSET_Q > 0) | (~top & ~bottom))));
       end
     end
   end

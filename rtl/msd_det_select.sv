@@ -30,7 +30,7 @@ module msd_det_select #(
   logic [PAIRS-1:0]                          pair_next;
   logic [PAIRS-1:0]                          pair_beats;
   logic [NUM_BRANCHES-1:0]                   ranked_valid;
-  logic [NUM_BRANCHES-1:0][NUM_BRANCHES-1:0] beats;
+  logic [NUM_BRANCHES*NUM_BRANCHES-1:0]      beats;
   logic [NUM_BRANCHES-1:0]                   best_next;
   logic [NUM_BRANCHES-1:0]                   best;
 
@@ -83,14 +83,15 @@ module msd_det_select #(
     .q({ranked_valid, pair_beats})
   );
 
+  // x beats y at NUM_BRANCHES*x + y
   always_comb begin
     int p;
     p = 0;
     beats = '0;
     for (int x = 0; x < NUM_BRANCHES; x++) begin
       for (int y = x + 1; y < NUM_BRANCHES; y++) begin
-        beats[x][y] = pair_beats[p];
-        beats[y][x] = ~pair_beats[p];
+        beats[NUM_BRANCHES*x + y] = pair_beats[p];
+        beats[NUM_BRANCHES*y + x] = ~pair_beats[p];
         p = p + 1;
       end
     end
@@ -102,7 +103,7 @@ module msd_det_select #(
       best_next[x] = 1'b1;
       for (int y = 0; y < NUM_BRANCHES; y++) begin
         if (y != x) begin
-          best_next[x] = best_next[x] & beats[x][y];
+          best_next[x] = best_next[x] & beats[NUM_BRANCHES*x + y];
         end
       end
     end
@@ -114,18 +115,23 @@ module msd_det_select #(
 
   // Per bit in stage 31: g's bit, and the best valid branch whose bit differs from it.
   for (genvar b = 0; b < 48; b++) begin : gen_bit
+    logic [NUM_BRANCHES-1:0] branch_bit;
     logic [NUM_BRANCHES-1:0] other;
+
+    for (genvar x = 0; x < NUM_BRANCHES; x++) begin : gen_branch
+      assign branch_bit[x] = bits[x][b];
+    end
 
     always_comb begin
       best_bit_next[b] = 1'b0;
       for (int x = 0; x < NUM_BRANCHES; x++) begin
-        best_bit_next[b] = best_bit_next[b] | (best[x] & bits[x][b]);
+        best_bit_next[b] = best_bit_next[b] | (best[x] & branch_bit[x]);
       end
     end
 
     always_comb begin
       for (int x = 0; x < NUM_BRANCHES; x++) begin
-        other[x] = ranked_valid[x] & (bits[x][b] ^ best_bit_next[b]);
+        other[x] = ranked_valid[x] & (branch_bit[x] ^ best_bit_next[b]);
       end
     end
 
@@ -134,7 +140,7 @@ module msd_det_select #(
         counter_next[b][x] = other[x];
         for (int y = 0; y < NUM_BRANCHES; y++) begin
           if (y != x) begin
-            counter_next[b][x] = counter_next[b][x] & (~other[y] | beats[x][y]);
+            counter_next[b][x] = counter_next[b][x] & (~other[y] | beats[NUM_BRANCHES*x + y]);
           end
         end
       end

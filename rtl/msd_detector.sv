@@ -29,8 +29,23 @@ module msd_detector #(
 );
 
   localparam int DETECT_LATENCY = 34;
-  localparam int OFFSET_I [8] = '{0, 1, 0, 1, -1, 0, -1, 1};
-  localparam int OFFSET_Q [8] = '{0, 0, 1, 1, 0, -1, 1, -1};
+
+  // branch offsets in I and Q
+  function automatic int offset_i(input int branch);
+    case (branch)
+      1, 3, 7: return 1;
+      4, 6: return -1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int offset_q(input int branch);
+    case (branch)
+      2, 3, 6: return 1;
+      5, 7: return -1;
+      default: return 0;
+    endcase
+  endfunction
 
   logic [DETECT_LATENCY:1] stage;
 
@@ -186,8 +201,8 @@ module msd_detector #(
 
   for (genvar b = 0; b < NUM_BRANCHES; b++) begin : gen_branch
     msd_det_branch #(
-      .OFFSET_I(OFFSET_I[b]),
-      .OFFSET_Q(OFFSET_Q[b])
+      .OFFSET_I(offset_i(b)),
+      .OFFSET_Q(offset_q(b))
     ) u_branch (
       .clk(clk),
       .rst(rst),

@@ -35,17 +35,18 @@ module msd_qr_norm #(
     return {SUM_WIDTH'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [SUM_WIDTH-1:0] add_terms(logic [SUM_WIDTH-1:0] terms [8]);
+  function automatic logic [SUM_WIDTH-1:0] add_terms(input logic [SUM_WIDTH-1:0] term_0, term_1, term_2, term_3,
+                                                     term_4, term_5, term_6, term_7);
     logic [2*SUM_WIDTH-1:0] first_left;
     logic [2*SUM_WIDTH-1:0] first_right;
     logic [2*SUM_WIDTH-1:0] second_left;
     logic [2*SUM_WIDTH-1:0] second_right;
     logic [2*SUM_WIDTH-1:0] third;
     logic [2*SUM_WIDTH-1:0] fourth;
-    first_left = compress(terms[0], terms[1], terms[2]);
-    first_right = compress(terms[3], terms[4], terms[5]);
+    first_left = compress(term_0, term_1, term_2);
+    first_right = compress(term_3, term_4, term_5);
     second_left = compress(first_left[SUM_WIDTH-1:0], first_left[2*SUM_WIDTH-1:SUM_WIDTH], first_right[SUM_WIDTH-1:0]);
-    second_right = compress(first_right[2*SUM_WIDTH-1:SUM_WIDTH], terms[6], terms[7]);
+    second_right = compress(first_right[2*SUM_WIDTH-1:SUM_WIDTH], term_6, term_7);
     third = compress(second_left[SUM_WIDTH-1:0], second_left[2*SUM_WIDTH-1:SUM_WIDTH], second_right[SUM_WIDTH-1:0]);
     fourth = compress(third[SUM_WIDTH-1:0], third[2*SUM_WIDTH-1:SUM_WIDTH], second_right[2*SUM_WIDTH-1:SUM_WIDTH]);
     return fourth[SUM_WIDTH-1:0] + fourth[2*SUM_WIDTH-1:SUM_WIDTH];
@@ -61,8 +62,8 @@ module msd_qr_norm #(
       part_re <= sample_re * low_re;
       part_im <= sample_im * low_im;
       first_parts <= first;
-      square <= add_terms('{SUM_WIDTH'(high_re) << LOW, SUM_WIDTH'(part_re), SUM_WIDTH'(high_im) << LOW,
-                             SUM_WIDTH'(part_im), '0, '0, '0, '0});
+      square <= add_terms(SUM_WIDTH'(high_re) << LOW, SUM_WIDTH'(part_re), SUM_WIDTH'(high_im) << LOW,
+                           SUM_WIDTH'(part_im), '0, '0, '0, '0);
       first_square <= first_parts;
       total <= (first_square ? START : total) + square;
     end

@@ -35,17 +35,18 @@ module msd_qr_normalize (
     return {30'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [29:0] add_terms(logic [29:0] terms [8]);
+  function automatic logic [29:0] add_terms(input logic [29:0] term_0, term_1, term_2, term_3,
+                                            term_4, term_5, term_6, term_7);
     logic [59:0] first_left;
     logic [59:0] first_right;
     logic [59:0] second_left;
     logic [59:0] second_right;
     logic [59:0] third;
     logic [59:0] fourth;
-    first_left = compress(terms[0], terms[1], terms[2]);
-    first_right = compress(terms[3], terms[4], terms[5]);
+    first_left = compress(term_0, term_1, term_2);
+    first_right = compress(term_3, term_4, term_5);
     second_left = compress(first_left[29:0], first_left[59:30], first_right[29:0]);
-    second_right = compress(first_right[59:30], terms[6], terms[7]);
+    second_right = compress(first_right[59:30], term_6, term_7);
     third = compress(second_left[29:0], second_left[59:30], second_right[29:0]);
     fourth = compress(third[29:0], third[59:30], second_right[59:30]);
     return fourth[29:0] + fourth[59:30];
@@ -77,9 +78,9 @@ module msd_qr_normalize (
   always_ff @(posedge clk) begin
     if (run) begin
       for (int lane = 0; lane < 4; lane++) begin
-        product[lane] <= add_terms('{30'(part[lane][3]) <<< 12, 30'(part[lane][2]) <<< 8,
-                                     30'(part[lane][1]) <<< 4, 30'(part[lane][0]), half_parts, '0, '0,
-                                     '0});
+        product[lane] <= add_terms(30'(part[lane][3]) <<< 12, 30'(part[lane][2]) <<< 8,
+                                   30'(part[lane][1]) <<< 4, 30'(part[lane][0]), half_parts, '0, '0,
+                                   '0);
       end
       shift_q <= shift_parts;
       zero_q <= zero_parts;

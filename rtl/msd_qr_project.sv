@@ -57,17 +57,18 @@ module msd_qr_project (
     return {29'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [28:0] add_terms(logic [28:0] terms [8]);
+  function automatic logic [28:0] add_terms(input logic [28:0] term_0, term_1, term_2, term_3,
+                                            term_4, term_5, term_6, term_7);
     logic [57:0] first_left;
     logic [57:0] first_right;
     logic [57:0] second_left;
     logic [57:0] second_right;
     logic [57:0] third;
     logic [57:0] fourth;
-    first_left = compress(terms[0], terms[1], terms[2]);
-    first_right = compress(terms[3], terms[4], terms[5]);
+    first_left = compress(term_0, term_1, term_2);
+    first_right = compress(term_3, term_4, term_5);
     second_left = compress(first_left[28:0], first_left[57:29], first_right[28:0]);
-    second_right = compress(first_right[57:29], terms[6], terms[7]);
+    second_right = compress(first_right[57:29], term_6, term_7);
     third = compress(second_left[28:0], second_left[57:29], second_right[28:0]);
     fourth = compress(third[28:0], third[57:29], second_right[57:29]);
     return fourth[28:0] + fourth[57:29];
@@ -79,17 +80,18 @@ module msd_qr_project (
     return {30'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [29:0] add_wide_terms(logic [29:0] terms [8]);
+  function automatic logic [29:0] add_wide_terms(input logic [29:0] term_0, term_1, term_2, term_3,
+                                                 term_4, term_5, term_6, term_7);
     logic [59:0] first_left;
     logic [59:0] first_right;
     logic [59:0] second_left;
     logic [59:0] second_right;
     logic [59:0] third;
     logic [59:0] fourth;
-    first_left = compress_wide(terms[0], terms[1], terms[2]);
-    first_right = compress_wide(terms[3], terms[4], terms[5]);
+    first_left = compress_wide(term_0, term_1, term_2);
+    first_right = compress_wide(term_3, term_4, term_5);
     second_left = compress_wide(first_left[29:0], first_left[59:30], first_right[29:0]);
-    second_right = compress_wide(first_right[59:30], terms[6], terms[7]);
+    second_right = compress_wide(first_right[59:30], term_6, term_7);
     third = compress_wide(second_left[29:0], second_left[59:30], second_right[29:0]);
     fourth = compress_wide(third[29:0], third[59:30], second_right[59:30]);
     return fourth[29:0] + fourth[59:30];
@@ -108,10 +110,10 @@ module msd_qr_project (
       dot_im_im_low <= dot_q_im * dot_v_im_low;
       dot_re_im_low <= dot_q_re * dot_v_im_low;
       dot_im_re_low <= dot_q_im * dot_v_re_low;
-      row_re <= add_terms('{29'(dot_re_re_high) <<< 8, 29'(dot_re_re_low), 29'(dot_im_im_high) <<< 8,
-                            29'(dot_im_im_low), '0, '0, '0, '0});
-      row_im <= add_terms('{29'(dot_re_im_high) <<< 8, 29'(dot_re_im_low), ~(29'(dot_im_re_high) <<< 8),
-                            ~29'(dot_im_re_low), 29'sd2, '0, '0, '0});
+      row_re <= add_terms(29'(dot_re_re_high) <<< 8, 29'(dot_re_re_low), 29'(dot_im_im_high) <<< 8,
+                          29'(dot_im_im_low), '0, '0, '0, '0);
+      row_im <= add_terms(29'(dot_re_im_high) <<< 8, 29'(dot_re_im_low), ~(29'(dot_im_re_high) <<< 8),
+                          ~29'(dot_im_re_low), 29'sd2, '0, '0, '0);
       sum_re <= (started[2] ? 29'sd512 : sum_re) + row_re;
       sum_im <= (started[2] ? 29'sd512 : sum_im) + row_im;
     end
@@ -186,12 +188,12 @@ module msd_qr_project (
       end
       old_re <= update_v_re;
       old_im <= update_v_im;
-      product_re <= add_wide_terms('{30'(update_re_re[2]) <<< 8, 30'(update_re_re[1]) <<< 4,
-                                     30'(update_re_re[0]), ~(30'(update_im_im[2]) <<< 8),
-                                     ~(30'(update_im_im[1]) <<< 4), ~30'(update_im_im[0]), 30'sd3, '0});
-      product_im <= add_wide_terms('{30'(update_re_im[2]) <<< 8, 30'(update_re_im[1]) <<< 4,
-                                     30'(update_re_im[0]), 30'(update_im_re[2]) <<< 8,
-                                     30'(update_im_re[1]) <<< 4, 30'(update_im_re[0]), '0, '0});
+      product_re <= add_wide_terms(30'(update_re_re[2]) <<< 8, 30'(update_re_re[1]) <<< 4,
+                                   30'(update_re_re[0]), ~(30'(update_im_im[2]) <<< 8),
+                                   ~(30'(update_im_im[1]) <<< 4), ~30'(update_im_im[0]), 30'sd3, '0);
+      product_im <= add_wide_terms(30'(update_re_im[2]) <<< 8, 30'(update_re_im[1]) <<< 4,
+                                   30'(update_re_im[0]), 30'(update_im_re[2]) <<< 8,
+                                   30'(update_im_re[1]) <<< 4, 30'(update_im_re[0]), '0, '0);
       // v - rnd(w, 10) = floor((1024 v + 511 - w) / 1024)
       base_re <= 30'($signed({old_re, 10'd511}));
       base_im <= 30'($signed({old_im, 10'd511}));

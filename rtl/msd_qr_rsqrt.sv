@@ -27,17 +27,18 @@ module msd_qr_rsqrt (
     return {32'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [31:0] add_terms(logic [31:0] terms [8]);
+  function automatic logic [31:0] add_terms(input logic [31:0] term_0, term_1, term_2, term_3,
+                                            term_4, term_5, term_6, term_7);
     logic [63:0] first_left;
     logic [63:0] first_right;
     logic [63:0] second_left;
     logic [63:0] second_right;
     logic [63:0] third;
     logic [63:0] fourth;
-    first_left = compress(terms[0], terms[1], terms[2]);
-    first_right = compress(terms[3], terms[4], terms[5]);
+    first_left = compress(term_0, term_1, term_2);
+    first_right = compress(term_3, term_4, term_5);
     second_left = compress(first_left[31:0], first_left[63:32], first_right[31:0]);
-    second_right = compress(first_right[63:32], terms[6], terms[7]);
+    second_right = compress(first_right[63:32], term_6, term_7);
     third = compress(second_left[31:0], second_left[63:32], second_right[31:0]);
     fourth = compress(third[31:0], third[63:32], second_right[63:32]);
     return fourth[31:0] + fourth[63:32];
@@ -47,17 +48,18 @@ module msd_qr_rsqrt (
     return {30'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
   endfunction
 
-  function automatic logic [29:0] add_wide_terms(logic [29:0] terms [8]);
+  function automatic logic [29:0] add_wide_terms(input logic [29:0] term_0, term_1, term_2, term_3,
+                                                 term_4, term_5, term_6, term_7);
     logic [59:0] first_left;
     logic [59:0] first_right;
     logic [59:0] second_left;
     logic [59:0] second_right;
     logic [59:0] third;
     logic [59:0] fourth;
-    first_left = compress_wide(terms[0], terms[1], terms[2]);
-    first_right = compress_wide(terms[3], terms[4], terms[5]);
+    first_left = compress_wide(term_0, term_1, term_2);
+    first_right = compress_wide(term_3, term_4, term_5);
     second_left = compress_wide(first_left[29:0], first_left[59:30], first_right[29:0]);
-    second_right = compress_wide(first_right[59:30], terms[6], terms[7]);
+    second_right = compress_wide(first_right[59:30], term_6, term_7);
     third = compress_wide(second_left[29:0], second_left[59:30], second_right[29:0]);
     fourth = compress_wide(third[29:0], third[59:30], second_right[59:30]);
     return fourth[29:0] + fourth[59:30];
@@ -214,9 +216,9 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      correction_3 <= 16'(add_terms('{CORRECTION_BASE + 32'd5, ~(32'(square_part_2[3]) << 12),
-                                      ~(32'(square_part_2[2]) << 8), ~(32'(square_part_2[1]) << 4),
-                                      ~32'(square_part_2[0]), ~32'(square_round_2), '0, '0}) >> 16);
+      correction_3 <= 16'(add_terms(CORRECTION_BASE + 32'd5, ~(32'(square_part_2[3]) << 12),
+                                    ~(32'(square_part_2[2]) << 8), ~(32'(square_part_2[1]) << 4),
+                                    ~32'(square_part_2[0]), ~32'(square_round_2), '0, '0) >> 16);
       seed_3 <= seed_2;
       mantissa_3 <= mantissa_2;
       shift_3 <= shift_2;
@@ -293,9 +295,9 @@ module msd_qr_rsqrt (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      diagonal_7 <= add_wide_terms('{30'(diagonal_part_6[3]) << 12, 30'(diagonal_part_6[2]) << 8,
-                                     30'(diagonal_part_6[1]) << 4, 30'(diagonal_part_6[0]),
-                                     30'd1 << (5'd15 + 5'(shift_6)), '0, '0, '0});
+      diagonal_7 <= add_wide_terms(30'(diagonal_part_6[3]) << 12, 30'(diagonal_part_6[2]) << 8,
+                                   30'(diagonal_part_6[1]) << 4, 30'(diagonal_part_6[0]),
+                                   30'd1 << (5'd15 + 5'(shift_6)), '0, '0, '0);
       shift_7 <= shift_6;
       rinv <= rinv_6;
     end

@@ -15,6 +15,26 @@ else
   sources=("$root"/rtl/*.sv)
 fi
 
+# A patch in PATCH is applied to copies of the sources in the work folder, so the check can be seen to fail.
+if [ -n "${PATCH:-}" ]; then
+  patch_file=$(realpath "$PATCH")
+  copy="$work/patched"
+  rm -rf "$copy"
+  patched=()
+  for file in "${sources[@]}"; do
+    relative=$(realpath --relative-to="$root" "$file")
+    if [[ $relative == ../* ]]; then
+      echo "$file is outside the repository, so PATCH cannot apply to it" >&2
+      exit 1
+    fi
+    mkdir -p "$copy/$(dirname "$relative")"
+    cp "$file" "$copy/$relative"
+    patched+=("$copy/$relative")
+  done
+  patch --batch --forward -p1 -d "$copy" <"$patch_file"
+  sources=("${patched[@]}")
+fi
+
 cat >"$work/four_state_tb.sv" <<'EOF'
 `timescale 1ns/1ps
 module four_state_tb;
@@ -109,15 +129,20 @@ module four_state_tb;
       expect_known("chest_tready", chest_tready);
       expect_known("rxv_tready", rxv_tready);
       expect_known("llr_tvalid", llr_tvalid);
-      expect_known("llr_tlast", llr_tlast);
-      expect_known("llr_tuser", llr_tuser);
       expect_known("s_axil_awready", s_axil_awready);
       expect_known("s_axil_wready", s_axil_wready);
       expect_known("s_axil_arready", s_axil_arready);
       expect_known("s_axil_bvalid", s_axil_bvalid);
       expect_known("s_axil_rvalid", s_axil_rvalid);
-      expect_known("s_axil_bresp", s_axil_bresp);
-      expect_known("s_axil_rresp", s_axil_rresp);
+
+      // Sideband and responses come from registers without reset and are meaningful only while their
+      // valid is high (Banian-MSD interface, AXI4-Lite), so they are checked only then.
+      if (llr_tvalid === 1'b1) begin
+        expect_known("llr_tlast", llr_tlast);
+        expect_known("llr_tuser", llr_tuser);
+      end
+      if (s_axil_bvalid === 1'b1) expect_known("s_axil_bresp", s_axil_bresp);
+      if (s_axil_rvalid === 1'b1) expect_known("s_axil_rresp", s_axil_rresp);
     end
     if (errors == 0) $display("PASS no control output unknown after reset");
     else $display("FAIL %0d unknown control outputs", errors);
