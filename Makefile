@@ -22,7 +22,7 @@ timed = /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(BUILD_DIR)/logs/runtime.txt
 stage = $(call timed,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/scripts/$(1).tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-bad pin-order FORCE
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-final check-floorplan-bad pin-order FORCE
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -75,6 +75,11 @@ pin-order:
 FLOORPLAN_EXPECT ?= scan_chains
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$(BUILD_DIR)/place.odb ORDER=flow/pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# On the routed design the scan chains must be there.
+check-floorplan-final: $(BUILD_DIR)/final.odb
+	ODB=$(BUILD_DIR)/final.odb ORDER=flow/pin_order.csv EXPECT= \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a pin order with two pins swapped.

@@ -17,9 +17,13 @@ set_clock_uncertainty -hold 8 [get_clocks csr_clk]
 
 # test mode
 # test_mode is low in functional operation, where it would otherwise open port-to-port paths
-# through the reset synchronizer bypass. scan_en stays free, so that the flow times and repairs
-# the shift paths.
+# through the reset synchronizer bypass.
 set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is low in functional operation. It fans out to every scan flop, and its paths are
+# timed at the shift clock in the shift mode. The flow stages free it again after reading this
+# file, so that the shift paths get hold repair.
+set_case_analysis 0 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -413,9 +413,11 @@ the scan chains.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at
 200 MHz, every clock gate is held open by its SE pin, and the reset synchronizers are bypassed. Full scan
-uses 16 chains of ``SDFH`` flops, whose QN output inverts along the chain. The flow's own constraints
-leave ``scan_en`` free so that shift paths are repaired for hold, and sign-off's ``shift`` mode then holds
-it at 1.
+uses 16 chains of ``SDFH`` flops, whose QN output inverts along the chain. The functional constraints
+hold ``scan_en`` at 0 and the shift constraints at 1. The flow stages free it again after reading the
+functional constraints, so that shift paths are repaired for hold, and drop only its setup paths there:
+``scan_en`` is constant in functional operation, and its setup to every scan flop (about 500 ps through a
+tree of 16,000 loads) is timed against the 5 ns shift clock in the ``shift`` mode.
 
 Floorplan
 ---------

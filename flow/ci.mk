@@ -19,6 +19,13 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-# every stage to GDS, then the command and the project's own checks
-signoff: route four-state scan-sim vt-share clock-report check-floorplan
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# every stage to GDS and the views, then the command and the project's own checks
+# Every check runs even after another has failed, and the target fails if any did.
+own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share clock-report check-floorplan-final check-floorplan-bad
+signoff: route views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

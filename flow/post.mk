@@ -1,6 +1,6 @@
 # Stages after placement (scan, clock tree, routing) and the checks on their results
 
-.PHONY: scan cts route scan-sim four-state four-state-bad vt-share clock-report
+.PHONY: scan cts route views scan-sim scan-sim-bad four-state four-state-bad vt-share clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -22,10 +22,27 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
 
+# hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC, pin order
+views: $(BUILD_DIR)/views/banian_msd_FF.lib
+
+$(BUILD_DIR)/views/banian_msd_FF.lib: $(BUILD_DIR)/final.odb flow/scripts/views.tcl constraints/func.sdc
+	rm -rf $(BUILD_DIR)/views
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(call timed,views_$$corner) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	done
+
 # own checks
 scan-sim: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
 	  --work $(BUILD_DIR)/scan_sim
+
+# The simulation must fail on a netlist with one flop of chain 5 cut off from its predecessor.
+scan-sim-bad: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/reports
+	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --work $(BUILD_DIR)/scan_sim_bad --break-chain 5 > $(BUILD_DIR)/reports/scan_sim_bad.txt
+	grep '^FAIL' $(BUILD_DIR)/reports/scan_sim_bad.txt
 
 four-state:
 	WORK=$(BUILD_DIR)/four_state scripts/four_state_sim.sh

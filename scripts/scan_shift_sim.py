@@ -25,8 +25,28 @@ def read_chains(path):
                 index = int(fields[1])
                 if fields[2:4] != ["scan_in[%d]" % index, "scan_out[%d]" % index]:
                     sys.exit("FAIL: chain %d runs from %s to %s" % (index, fields[2], fields[3]))
-                chains.append({"index": index, "length": int(fields[5]), "parity": int(fields[7])})
+                chains.append({"index": index, "length": int(fields[5]), "parity": int(fields[7]), "flops": []})
+            elif fields and chains:
+                chains[-1]["flops"].append(fields[0])
     return chains
+
+
+def break_chain(netlist, chain, path):
+    """Copy of the netlist with the scan input of the chain's middle flop tied low."""
+    flop = chain["flops"][len(chain["flops"]) // 2]
+    with open(netlist) as source:
+        text = source.read()
+    escaped = re.escape(flop)
+    instance = re.search(r"(\\)?%s\s*\((.*?)\);" % escaped, text, re.S)
+    if instance is None:
+        sys.exit("FAIL: flop %s of chain %d is not in %s" % (flop, chain["index"], netlist))
+    body = instance.group(2)
+    broken = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", body, count=1)
+    if broken == body:
+        sys.exit("FAIL: flop %s has no SI connection" % flop)
+    with open(path, "w") as out:
+        out.write(text[:instance.start(2)] + broken + text[instance.end(2):])
+    print("chain %d broken at %s" % (chain["index"], flop))
 
 
 def write_cell_models(path):
@@ -124,21 +144,26 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/banian_msd/final.v"))
     parser.add_argument("--chains", default=os.path.join(ROOT, "build/banian_msd/scan_chains.txt"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/banian_msd/scan_sim"))
+    parser.add_argument("--break-chain", type=int, help="tie the scan input of one flop of this chain low")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
     if len(chains) != 16:
         sys.exit("FAIL: %s lists %d chains, not 16" % (args.chains, len(chains)))
     os.makedirs(args.work, exist_ok=True)
+    netlist = args.netlist
+    if args.break_chain is not None:
+        netlist = os.path.join(args.work, "broken.v")
+        break_chain(args.netlist, chains[args.break_chain], netlist)
     models = os.path.join(args.work, "cells.v")
     testbench = os.path.join(args.work, "scan_shift_tb.sv")
     binary = os.path.join(args.work, "scan_shift_tb.vvp")
     write_cell_models(models)
     cycles = 2 * max(chain["length"] for chain in chains) + 8
-    write_testbench(testbench, args.netlist, chains, cycles)
+    write_testbench(testbench, netlist, chains, cycles)
 
     subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", testbench, models,
-                    os.path.join(PROJECT_MODELS, "fakeram7_2048x39.v"), args.netlist], check=True)
+                    os.path.join(PROJECT_MODELS, "fakeram7_2048x39.v"), netlist], check=True)
     result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
     print(result.stdout, end="")
     if result.returncode != 0 or "PASS" not in result.stdout:

@@ -42,6 +42,13 @@ proc read_constraints {sdc} {
     utl::error FLW 1 "$sdc names objects that do not exist"
   }
 
+  # scan enable
+  # The functional constraints hold scan_en low, which would leave the scan inputs of the flops
+  # without hold repair. The flow frees it, and keeps only its hold paths, because its setup is
+  # judged at the shift clock in the shift mode, where it is high.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+
   utl::teeStringBegin
   check_setup -verbose
   set messages [utl::teeStringEnd]
