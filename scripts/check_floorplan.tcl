@@ -208,32 +208,53 @@ result routing_layers [expr {$max_routing_layer eq "M7" && $top_name eq "M7" && 
   "flow settings $min_routing_layer to $max_routing_layer, database top layer $top_name"
 
 # scan chains
-# A chain is followed from scan_in[i] through scan inputs, buffers and inverters to a scan_out port.
+# A chain is followed from scan_in[i] to a scan_out port. From each net the next scan input is
+# searched through up to six buffers and inverters, because repair puts them between a flop's
+# output and the next scan input, and a flop's output also drives its functional loads.
+proc next_stage {net depth} {
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      return [list port [$port getName]]
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SI"} {
+      set outputs [lmap term [[$pin getInst] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      return [list flop [[lindex $outputs 0] getNet]]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+      set found [next_stage [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
 proc follow_chain {net} {
   set steps 0
   while {$net ne "NULL" && $steps < 100000} {
-    foreach port [$net getBTerms] {
-      if {[string match scan_out* [$port getName]]} {
-        return [list [$port getName] $steps]
-      }
+    set found [next_stage $net 6]
+    if {![llength $found]} {
+      return {}
     }
-    set next "NULL"
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} {
-        continue
-      }
-      set inst [$pin getInst]
-      set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
-      set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-      if {[[$pin getMTerm] getName] eq "SI"} {
-        incr steps
-        set next [[lindex $outputs 0] getNet]
-        break
-      }
-      if {[llength $inputs] == 1 && [llength $outputs] == 1} {
-        set next [[lindex $outputs 0] getNet]
-      }
+    lassign $found kind next
+    if {$kind eq "port"} {
+      return [list $next $steps]
     }
+    incr steps
     set net $next
   }
   return {}
@@ -248,15 +269,17 @@ if {$scan_flops == 0} {
   result scan_chains 0 "not stitched yet: no scan flops in the design"
 } else {
   set chains {}
+  set traced 0
   for {set index 0} {$index < $scan_chains} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set chain [expr {$port eq "NULL" ? {} : [follow_chain [$port getNet]]}]
-    if {[llength $chain]} {
+    if {[lindex $chain 0] eq "scan_out\[$index\]"} {
       lappend chains "scan_in\[$index\] to [lindex $chain 0] ([lindex $chain 1] flops)"
+      incr traced [lindex $chain 1]
     }
   }
-  result scan_chains [expr {[llength $chains] == $scan_chains}] \
-    "[llength $chains] of $scan_chains chains traced, $scan_flops scan flops"
+  result scan_chains [expr {[llength $chains] == $scan_chains && $traced == $scan_flops}] \
+    "[llength $chains] of $scan_chains chains traced from scan_in to the scan_out of the same index, $traced of $scan_flops scan flops on them"
 }
 
 puts "floorplan check: $failures failed"
