@@ -5,7 +5,11 @@ SYSTEM_PYTHON ?= /usr/bin/python3
 
 .PHONY: ci model-test signoff-function signoff-early signoff check-vt
 
-ci: model-test signoff-function four-state four-state-bad ci-flow check-floorplan-bad signoff-early
+# The function checks run beside synthesis and placement, which leave most cores idle, and the checks
+# on the placed database follow.
+ci:
+	$(MAKE) --no-print-directory -j 3 model-test four-state four-state-bad signoff-function place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad signoff-early
 
 # reference model
 model-test:

@@ -163,6 +163,13 @@ foreach channel $channels {
   create_blockage -soft -region [list $channel_lx $macro_bottom $channel_ux $core_uy]
 }
 
+# The strips beside the outer macros are kept free of logic in the same way. Left open, the QR
+# engine spread up the west strip, and its square-root unit ended 150 um above the rest of it.
+set row_lx [expr {[tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]] / double($dbu)}]
+set row_ux [expr {[tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]] / double($dbu)}]
+create_blockage -soft -region [list $core_lx $macro_bottom [expr {$row_lx - $macro_halo}] $core_uy]
+create_blockage -soft -region [list [expr {$row_ux + $macro_halo}] $macro_bottom $core_ux $core_uy]
+
 # pins
 set order_file flow/pin_order.csv
 set pins {south {} west {}}

@@ -26,9 +26,8 @@ remove_buffers
 buffer_ports
 
 # global placement
-# At this density the logic band below the macros holds the planned cell area with room to
-# spare, so cells gather there and at the channel mouths instead of over the empty core. The
-# strips beside the outer macros have no blockage, so a larger netlist can still spill into them.
+# Soft blockages keep logic out of the channels and the strips beside the macro row, so the
+# whole netlist is placed in the band below the macros, at about 45% of its area.
 set place_density 0.60
 global_placement -density $place_density -timing_driven -routability_driven
 
@@ -36,7 +35,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 repair_design
 
-# detailed placement
+# detailed placement and setup repair
+detailed_placement
+repair_timing -setup -repair_tns 5 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
