@@ -21,7 +21,8 @@ Resets and test
 ---------------
 
 ``rst_n`` and ``csr_rst_n`` may assert at any time and are released through synchronizers inside the
-block. Both must be asserted after scan shift. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+block. Both must be asserted after scan shift. In functional operation ``scan_en`` and ``test_mode``
+must be held at 0, as the functional constraints assume. In shift mode ``scan_en`` and ``test_mode`` are 1 and
 ``clk`` runs at 200 MHz. The 16 scan chains are stitched after placement, so their order is part of the
 hand-off.
 
@@ -43,6 +44,7 @@ from the die's total budget, because the drops of the levels add.
 Hand-off
 --------
 
-The hand-off views are GDS, LEF, Liberty for each corner (written one corner a session), the netlist,
-SPEF, the constraints by mode and the pin order. They come from the routed database, which does not
-exist yet, so no view has been handed over.
+The hand-off views are GDS, LEF, Liberty for SS, TT and FF (written one corner a session), the netlist,
+SPEF, the constraints and the pin order, all written by ``make views`` into ``build/banian_msd/views``.
+The Liberty views are written without the input driving cell, so the top level sets its own drivers.
+They come from the routed database, which does not exist yet, so no view has been handed over.

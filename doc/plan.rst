@@ -456,6 +456,14 @@ Utilization is the area of cells (taps included, fill and decap left out) plus m
 measured on the routed design. The outline is sized from the placed area after clock tree and hold repair
 of the first full pass and then fixed.
 
+The synthesized netlist came out at about three times the first estimate (18,300 um2 of logic at two
+branches), so the trial outline is 380 x 292 um and the band below the macro row is about 123 um high.
+The macro row is narrower than the core, which leaves a strip of about 66 x 167 um beside each outer
+macro. Soft blockages keep logic out of these strips and out of the channels, as they would otherwise
+draw units away from the band. In a trial without the strip blockages, the QR engine climbed the west
+strip and its square-root unit ended 150 um above the rest of the engine (run 05 in the run records). The whole
+netlist is therefore placed in the band, at about 45% of its area.
+
 The clock enters at the west edge and is built as one tree. The macros' clock pins lie 165 um up the
 channels, too far for a leaf to meet the 60 ps clock-pin slew, so one clock buffer at the top of each
 channel drives its two facing pins, and its latency enters the SRAM read and hold budgets.

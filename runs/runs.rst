@@ -49,3 +49,30 @@ Runs
      - not routed
      - not routed
      - 47,193 placed (157,467 cells)
+   * - 05
+     - ``4f42ad3``
+     - placement of run 04 rebuilt and analysed; fence and repair trials stopped
+     - -1,011.9
+     - -87.0
+     - -5.1
+     - not routed
+     - not routed
+     - 47,193 placed (157,467 cells)
+   * - 06
+     - ``647ef11`` RTL, ``00f0d47`` flow
+     - placement with the strips beside the macros blocked; stopped in full setup repair
+     - -259.6 before repair, -109.8 when stopped
+     - -38.2 before repair
+     - not measured
+     - not routed
+     - not routed
+     - 151,927 cells synthesized
+   * - 07
+     - ``04b6bfb``
+     - placement with the normalization pre-scaled; stopped in setup repair, reverted
+     - -286.5 before repair, -101.6 when stopped
+     - -48.7 before repair
+     - not measured
+     - not routed
+     - not routed
+     - 159,474 cells synthesized (46,700 um2)

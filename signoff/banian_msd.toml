@@ -2,6 +2,10 @@
 include = "signoff/banian_msd.limits.toml"
 design = "design.json"
 
+# The block is large: the mutant analysis that sets aside or proves a survivor needs more than the
+# default minute under CI load, where one such mutant went unresolved.
+patience = 2
+
 [files]
 synth = "build/banian_msd/synth.v"
 odb = "build/banian_msd/final.odb"

@@ -99,7 +99,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
 # timing repair
-repair_timing -setup -verbose
+repair_timing -setup -repair_tns 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ if {$failed} {
     (global_route: $message)"
 }
 write_guides $build/route.guide
+write_db $build/global_route.odb
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
