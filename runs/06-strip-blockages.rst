@@ -37,7 +37,7 @@ after detailed placement.
 With the strips closed, the square-root unit sits with the rest of the QR engine and its diagonal adder
 is no longer among the failing paths. The worst paths are now the normalization's variable shift and
 clamp, whose output is written into the working columns and read back through the operand selects in the
-same cycle, and the projection lanes' update products, whose logic alone has 56 ps to spare but whose
+same cycle, and the projection lanes' update products, whose logic alone has 56 ps to spare (timed without wires on the run 04 netlist) but whose
 registers lie far apart in the engine. Full setup repair worked on all 624 endpoints. It stood at
 -139.8 ps from iteration 1,983 to about 3,000, then reached -109.8 ps with the worst endpoint in the
 packet control, and it was stopped there after 3,140 iterations and about 35 minutes. The landed flow

@@ -76,3 +76,12 @@ Runs
      - not routed
      - not routed
      - 159,474 cells synthesized (46,700 um2)
+   * - 08
+     - ``647ef11`` RTL, ``1e7ad73`` flow
+     - placement with setup repair of the worst 5% of endpoints; stopped in repair
+     - -259.6 before repair, -144.5 from iteration 370 on
+     - -38.2 before repair, -31.9 when stopped
+     - not measured
+     - not routed
+     - not routed
+     - 151,927 cells synthesized

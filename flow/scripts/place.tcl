@@ -36,8 +36,10 @@ estimate_parasitics -placement
 repair_design
 
 # detailed placement and setup repair
+# Repair takes the worst path and the worst 5% of the failing endpoints. In run 08 it stood still at
+# -144.5 ps from iteration 370 to past 1,100, about 100 iterations a minute, so it stops at 500.
 detailed_placement
-repair_timing -setup -repair_tns 5 -verbose
+repair_timing -setup -repair_tns 5 -max_iterations 500 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
