@@ -346,6 +346,11 @@ Every product wider than about 8 bits is formed as sliced partial products and s
 stages over two cycles. The engine stops only when a finished tone waits for the tone store, which the
 store's two-tone buffer and its one-write-per-8-cycles drain never let happen.
 
+The units' operand registers read the slots as they stand in the cycle before the operand is used. A row
+that a unit writes in that same cycle is not in the slots yet, so the operand takes it straight from the
+unit's output. This keeps a unit's rounding and clamp, the slots' write select and the operand's read
+select out of one cycle, and gives the same operands as a read of the slots' next state.
+
 Latency
 -------
 

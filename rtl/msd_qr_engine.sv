@@ -370,38 +370,101 @@ module msd_qr_engine (
     end
   end
 
-  // Operands are registered one cycle ahead from the next state of the slots, so the wide selects
-  // do not sit in front of the multipliers. A row read at time T is taken at T - 1 from the next
-  // state at the position it will have at T, with the order as it stands at T - 1. These are the
-  // normalization inputs.
-  always_ff @(posedge clk) begin
-    if (run) begin
-      for (int k = 0; k < 3; k++) begin
-        for (int pair = 0; pair < 2; pair++) begin
-          if (phase_hot[phase_of(normalize_time(k) + pair - 1)]) begin
-            for (int half = 0; half < 2; half++) begin
-              normalize_re[half] <=
-                column_re_next[read_slot(normalize_time(k) + pair)]
-                              [order[read_slot(normalize_time(k) + pair - 1)][2 * k +: 2]]
-                              [read_position(2 * pair + half, normalize_time(k) + pair)];
-              normalize_im[half] <=
-                column_im_next[read_slot(normalize_time(k) + pair)]
-                              [order[read_slot(normalize_time(k) + pair - 1)][2 * k +: 2]]
-                              [read_position(2 * pair + half, normalize_time(k) + pair)];
-            end
+  // Operands are registered one cycle ahead, so the wide selects do not sit in front of the
+  // multipliers. A row read at time T is taken at T - 1 from the slots as they stand then, with the
+  // order of T - 1. A row that a unit writes in cycle T - 1 is not in the slots yet, so it is taken
+  // straight from the unit's output instead. Reading the next state of the slots would give the same
+  // operands, but it put the unit's clamp, the write select and the read select into one path.
+  function automatic int held_slot(int time_value);
+    return read_slot(time_value - 1);
+  endfunction
+
+  function automatic int held_position(int row, int time_value);
+    return read_position(row, time_value - 1);
+  endfunction
+
+  // {hit, re, im} of a write in cycle T - 1 to row `row` of `column`, in the order of the next state
+  // (normalization first, then the lanes)
+  function automatic logic [30:0] written(int time_value, int row, logic [1:0] column,
+                                          logic [7:0] picked, logic [59:0] normal,
+                                          logic [59:0] lanes);
+    written = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (time_value - 1 - normalize_time(k) - NORMALIZE_WRITE == row / 2 &&
+          column == picked[2 * k +: 2]) begin
+        written = {1'b1, normal[30 * (row % 2) +: 30]};
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int op = 0; op < 3; op++) begin
+        if (time_value - 1 - lane_time(lane, op) - LANE_WRITE == row &&
+            column == member(remaining(picked, lane_layer(lane, op)), lane_rank(lane, op))) begin
+          written = {1'b1, lanes[30 * lane +: 30]};
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [29:0] present(logic signed [14:0] re, logic signed [14:0] im,
+                                          logic [30:0] bypass);
+    if (bypass[30]) begin
+      return bypass[29:0];
+    end
+    return {re, im};
+  endfunction
+
+  logic [59:0] normal_rows;
+  logic [59:0] lane_rows;
+  logic [29:0] normalize_row_next [2];
+  logic [7:0]  read_order;
+  logic [1:0]  read_column;
+
+  assign normal_rows = {15'(normalized_re[1]), 15'(normalized_im[1]), 15'(normalized_re[0]),
+                        15'(normalized_im[0])};
+  assign lane_rows = {lane_v_re[1], lane_v_im[1], lane_v_re[0], lane_v_im[0]};
+
+  // normalization inputs
+  always_comb begin
+    read_order = 8'd0;
+    read_column = 2'd0;
+    for (int half = 0; half < 2; half++) begin
+      normalize_row_next[half] = {normalize_re[half], normalize_im[half]};
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (phase_hot[phase_of(normalize_time(k) + pair - 1)]) begin
+          read_order = order[held_slot(normalize_time(k) + pair)];
+          read_column = read_order[2 * k +: 2];
+          for (int half = 0; half < 2; half++) begin
+            normalize_row_next[half] = present(
+              column_re[held_slot(normalize_time(k) + pair)][read_column]
+                       [held_position(2 * pair + half, normalize_time(k) + pair)],
+              column_im[held_slot(normalize_time(k) + pair)][read_column]
+                       [held_position(2 * pair + half, normalize_time(k) + pair)],
+              written(normalize_time(k) + pair, 2 * pair + half, read_column, read_order,
+                      normal_rows, lane_rows));
           end
         end
       end
+    end
 
-      // The last layer reads slot 7, which is already sorted and is not written in the cycle before
-      // either read.
-      for (int pair = 0; pair < 2; pair++) begin
-        if (phase_hot[phase_of(normalize_time(3) + pair - 1)]) begin
-          for (int half = 0; half < 2; half++) begin
-            normalize_re[half] <= last_re[2 * pair + half];
-            normalize_im[half] <= last_im[2 * pair + half];
-          end
+    // The last layer reads slot 7, which is already sorted and is not written in the cycle before
+    // either read.
+    for (int pair = 0; pair < 2; pair++) begin
+      if (phase_hot[phase_of(normalize_time(3) + pair - 1)]) begin
+        for (int half = 0; half < 2; half++) begin
+          normalize_row_next[half] = {last_re[2 * pair + half], last_im[2 * pair + half]};
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int half = 0; half < 2; half++) begin
+        normalize_re[half] <= normalize_row_next[half][29:15];
+        normalize_im[half] <= normalize_row_next[half][14:0];
       end
     end
   end
@@ -418,52 +481,75 @@ module msd_qr_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      for (int lane = 0; lane < 2; lane++) begin
+  // Each op reads the Q column of its layer and its remaining column, at the start for the inner
+  // product and LANE_UPDATE cycles later for the update.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_read
+    for (genvar update = 0; update < 2; update++) begin : g_when
+      logic [29:0] q_held;
+      logic [29:0] v_held;
+      logic [29:0] q_next;
+      logic        unused_q_bits;
+      logic [29:0] v_next;
+      logic [7:0]  lane_order;
+      logic [1:0]  q_column;
+      logic [1:0]  v_column;
+
+      always_comb begin
+        lane_order = 8'd0;
+        q_column = 2'd0;
+        v_column = 2'd0;
+        q_next = q_held;
+        v_next = v_held;
         for (int op = 0; op < 3; op++) begin
           for (int row = 0; row < 4; row++) begin
-            if (phase_hot[phase_of(lane_time(lane, op) + row - 1)]) begin
-              dot_q_re[lane] <=
-                column_re_next[read_slot(lane_time(lane, op) + row)]
-                              [order[read_slot(lane_time(lane, op) + row - 1)][2 * lane_layer(lane, op) +: 2]]
-                              [read_position(row, lane_time(lane, op) + row)][10:0];
-              dot_q_im[lane] <=
-                column_im_next[read_slot(lane_time(lane, op) + row)]
-                              [order[read_slot(lane_time(lane, op) + row - 1)][2 * lane_layer(lane, op) +: 2]]
-                              [read_position(row, lane_time(lane, op) + row)][10:0];
-              dot_v_re[lane] <=
-                column_re_next[read_slot(lane_time(lane, op) + row)]
-                              [member(remaining(order[read_slot(lane_time(lane, op) + row - 1)],
-                                                lane_layer(lane, op)), lane_rank(lane, op))]
-                              [read_position(row, lane_time(lane, op) + row)];
-              dot_v_im[lane] <=
-                column_im_next[read_slot(lane_time(lane, op) + row)]
-                              [member(remaining(order[read_slot(lane_time(lane, op) + row - 1)],
-                                                lane_layer(lane, op)), lane_rank(lane, op))]
-                              [read_position(row, lane_time(lane, op) + row)];
+            if (phase_hot[phase_of(lane_time(lane, op) + LANE_UPDATE * update + row - 1)]) begin
+              lane_order = order[held_slot(lane_time(lane, op) + LANE_UPDATE * update + row)];
+              q_column = lane_order[2 * lane_layer(lane, op) +: 2];
+              v_column = member(remaining(lane_order, lane_layer(lane, op)), lane_rank(lane, op));
+              q_next = present(
+                column_re[held_slot(lane_time(lane, op) + LANE_UPDATE * update + row)][q_column]
+                         [held_position(row, lane_time(lane, op) + LANE_UPDATE * update + row)],
+                column_im[held_slot(lane_time(lane, op) + LANE_UPDATE * update + row)][q_column]
+                         [held_position(row, lane_time(lane, op) + LANE_UPDATE * update + row)],
+                written(lane_time(lane, op) + LANE_UPDATE * update + row, row, q_column, lane_order,
+                        normal_rows, lane_rows));
+              v_next = present(
+                column_re[held_slot(lane_time(lane, op) + LANE_UPDATE * update + row)][v_column]
+                         [held_position(row, lane_time(lane, op) + LANE_UPDATE * update + row)],
+                column_im[held_slot(lane_time(lane, op) + LANE_UPDATE * update + row)][v_column]
+                         [held_position(row, lane_time(lane, op) + LANE_UPDATE * update + row)],
+                written(lane_time(lane, op) + LANE_UPDATE * update + row, row, v_column, lane_order,
+                        normal_rows, lane_rows));
             end
+          end
+        end
+      end
 
-            if (phase_hot[phase_of(lane_time(lane, op) + LANE_UPDATE - 1 + row)]) begin
-              update_q_re[lane] <=
-                column_re_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
-                              [order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)][2 * lane_layer(lane, op) +: 2]]
-                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)][10:0];
-              update_q_im[lane] <=
-                column_im_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
-                              [order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)][2 * lane_layer(lane, op) +: 2]]
-                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)][10:0];
-              update_v_re[lane] <=
-                column_re_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
-                              [member(remaining(order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)],
-                                                lane_layer(lane, op)), lane_rank(lane, op))]
-                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)];
-              update_v_im[lane] <=
-                column_im_next[read_slot(lane_time(lane, op) + LANE_UPDATE + row)]
-                              [member(remaining(order[read_slot(lane_time(lane, op) + LANE_UPDATE - 1 + row)],
-                                                lane_layer(lane, op)), lane_rank(lane, op))]
-                              [read_position(row, lane_time(lane, op) + LANE_UPDATE + row)];
-            end
+      // Q rows keep the low 11 of their 15 bits.
+      assign unused_q_bits = ^{q_next[29:26], q_next[14:11]};
+
+      if (update == 0) begin : g_dot
+        assign q_held = {4'd0, dot_q_re[lane], 4'd0, dot_q_im[lane]};
+        assign v_held = {dot_v_re[lane], dot_v_im[lane]};
+
+        always_ff @(posedge clk) begin
+          if (run) begin
+            dot_q_re[lane] <= q_next[25:15];
+            dot_q_im[lane] <= q_next[10:0];
+            dot_v_re[lane] <= v_next[29:15];
+            dot_v_im[lane] <= v_next[14:0];
+          end
+        end
+      end else begin : g_update
+        assign q_held = {4'd0, update_q_re[lane], 4'd0, update_q_im[lane]};
+        assign v_held = {update_v_re[lane], update_v_im[lane]};
+
+        always_ff @(posedge clk) begin
+          if (run) begin
+            update_q_re[lane] <= q_next[25:15];
+            update_q_im[lane] <= q_next[10:0];
+            update_v_re[lane] <= v_next[29:15];
+            update_v_im[lane] <= v_next[14:0];
           end
         end
       end
