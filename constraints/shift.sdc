@@ -69,3 +69,8 @@ set_input_delay 0 -clock clk [get_ports {rst_n csr_rst_n}]
 # bypassed synchronizers, so their paths keep a 1 ns bound from the port and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
+
+# Reset assertion takes the ready and valid outputs low combinationally, in the cycle the port
+# falls, as the interface requires, and the testbench checks them low right after each fall. Those
+# port-to-port paths have no clock relation, so they are false. Release is timed at the registers.
+set_false_path -from [get_ports {rst_n csr_rst_n}] -to [all_outputs]
