@@ -1,6 +1,6 @@
 # Stages after placement (scan, clock tree, routing) and the checks on their results
 
-.PHONY: scan cts route views scan-sim scan-sim-bad four-state four-state-bad vt-share clock-report
+.PHONY: scan cts route views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -56,6 +56,12 @@ four-state-bad:
 
 vt-share: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/final.odb
+
+# The check must fail on a netlist with 40% SLVT cells.
+vt-share-bad:
+	mkdir -p $(BUILD_DIR)/reports
+	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_heavy.v > $(BUILD_DIR)/reports/vt_share_bad.txt
+	grep '^FAIL' $(BUILD_DIR)/reports/vt_share_bad.txt
 
 # One corner a session, because with two loaded csr_clk mixes their latencies.
 clock-report: $(BUILD_DIR)/final.odb

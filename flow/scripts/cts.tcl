@@ -99,7 +99,9 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
 # timing repair
-repair_timing -setup -repair_tns 5 -verbose
+# As in placement, setup repair stops at 500 iterations: on the run 04 placement it ran for over
+# an hour after the tree and was stopped, still 867 ps short.
+repair_timing -setup -repair_tns 5 -max_iterations 500 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
