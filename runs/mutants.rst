@@ -19,6 +19,17 @@ stayed a survivor, so the configuration now gives the analysis twice the default
    all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
+The operand bypass of commit ``7bec6f9`` kept the draw's survivors. In the clean-clone CI run of
+``e45ed69`` (run 12), with a detailed route sharing the machine, the check caught 26 of 30 with one
+more proved equivalent, and 18 of 20, against bars of 26 and 14. The tone store mutant was again not set
+aside in time and counts as a survivor, so the overall figure sits at its bar.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 567 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
 The survivors left are listed here with the reason that no test at the ports reaches them. Those of the
 first draws were each traced over all eleven bench runs with a probe in a scratch build, not in the
 repository. The two stall mutants of the ``647ef11`` draw (in ``msd_qr_rsqrt`` and ``msd_qr_engine``)
