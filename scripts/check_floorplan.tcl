@@ -209,8 +209,10 @@ result routing_layers [expr {$max_routing_layer eq "M7" && $top_name eq "M7" && 
 
 # scan chains
 # A chain is followed from scan_in[i] to a scan_out port. From each net the next scan input is
-# searched through up to six buffers and inverters, because repair puts them between a flop's
-# output and the next scan input, and a flop's output also drives its functional loads.
+# searched through up to 32 buffers and inverters, because repair puts them between a flop's
+# output and the next scan input, and a flop's output also drives its functional loads. Hold
+# repair strings more than six on some links (run 10). The scan stage's AND gate in front of each
+# scan_out port is passed too.
 proc next_stage {net depth} {
   foreach port [$net getBTerms] {
     if {[string match scan_out* [$port getName]]} {
@@ -233,7 +235,8 @@ proc next_stage {net depth} {
     set inst [$pin getInst]
     set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
     set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+    set passes [expr {[llength $inputs] == 1 || [string match scan_out*_gate [$inst getName]]}]
+    if {$passes && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
       set found [next_stage [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
       if {[llength $found]} {
         return $found
@@ -246,7 +249,7 @@ proc next_stage {net depth} {
 proc follow_chain {net} {
   set steps 0
   while {$net ne "NULL" && $steps < 100000} {
-    set found [next_stage $net 6]
+    set found [next_stage $net 32]
     if {![llength $found]} {
       return {}
     }

@@ -71,11 +71,29 @@ proc buffered_input {port_name} {
     return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   if {[llength $loads] == 0} {
-    set net [odb::dbNet_create $block ${port_name}_buffered]
-    add_port_buffer ${port_name}_buffer $port_name $port_net $net
+    # Brackets in a new name come back escaped from a SPEF and no longer match (run 10).
+    set name [string map {[ "" ] ""} $port_name]
+    set net [odb::dbNet_create $block ${name}_buffered]
+    add_port_buffer ${name}_buffer $port_name $port_net $net
     return $net
   }
   return $port_net
+}
+
+# An AND gate at the port's edge passes the chain only while scan_en is high.
+set scan_out_gate [$db findMaster AND2x2_ASAP7_75t_L]
+proc gate_scan_out {name port chain_net} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block $::scan_out_gate $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect [buffered_input scan_en]
+  [$gate findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set y [expr {min(max([port_y $port], [$core yMin]), [$core yMax] - [$::scan_out_gate getHeight])}]
+  $gate setLocation [$core xMin] $y
+  $gate setPlacementStatus PLACED
+  return $net
 }
 
 proc is_tie {inst} {
@@ -183,7 +201,10 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
     lappend names [string map {\\ ""} [$flop getName]]
   }
 
-  # scan_out is tied low in the RTL: the tie gives way to the last flop
+  # scan_out is tied low in the RTL: the tie gives way to the last flop, gated by scan_en
+  # The interface keeps scan_out at 0 in functional mode. Run 10 drove it from the last flop alone,
+  # so it toggled with the design and the gate-level bench failed on it.
+  set previous [gate_scan_out "scan_out${c}_gate" "scan_out\[$c\]" $previous]
   set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
   set driver [$port_net getFirstOutput]
   if {$driver ne "NULL" && [is_tie [$driver getInst]]} {
