@@ -85,3 +85,48 @@ Runs
      - not routed
      - not routed
      - 151,927 cells synthesized
+   * - 09
+     - ``647ef11`` RTL, ``cb0a363`` flow
+     - placement to the end of the stage
+     - -259.6 before repair, -166.2 at the end
+     - -38.2 before repair, -15.4 at the end
+     - -4.5 before hold repair
+     - not routed
+     - not routed
+     - 47,162 placed (151,927 cells synthesized)
+   * - 10
+     - run 09's placement, ``e45ed69`` clock tree stage
+     - first full pass: scan, clock tree, routing, GDS, views, whole sign-off run (not finished when recorded)
+     - -500.8 after the tree (reset paths), -195.3 otherwise; routed and extracted -461.9 (reset paths), -198.6 otherwise
+     - -65.0 after the tree
+     - -227.4 after hold repair (two-corner session), -40.2 with FF alone; routed -18.6 at SS
+     - 0 at global route
+     - 0 router violations, 0 antenna violations
+     - 50,566 after the tree (180,245 instances)
+   * - 11
+     - RTL of ``7bec6f9``, ``cb0a363`` flow
+     - placement, QR operand bypass, 5 threads
+     - -121.8 before repair, -5.9 at the end
+     - -28.5 before repair, -0.04 at the end
+     - -4.4 before hold repair
+     - not routed
+     - not routed
+     - 46,592 placed (149,510 cells synthesized)
+   * - 12
+     - ``e45ed69``
+     - CI on a clean clone: synthesis and placement, 8 threads
+     - -143.9 before repair, -4.8 at the end
+     - -30.0 before repair, -0.04 at the end
+     - -3.8 before hold repair
+     - not routed
+     - not routed
+     - 46,590 placed (150,584 cells)
+   * - 13
+     - ``e45ed69``
+     - scan and clock tree on run 12's placement, 4 threads
+     - -229.8 after the tree, -66.5 after repair
+     - -14.1 after repair
+     - -207.8 after hold repair (two-corner session)
+     - not routed
+     - not routed
+     - 49,835 after the tree, 44.9% of the core
