@@ -41,3 +41,15 @@ scheme = "other"
 from = ["rst_n", "csr_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers during shift, so the ports drive the resets directly"
+
+# AXI4-Lite bits that the register map never uses
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only, so bit 0 of bresp and rresp is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+  "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every register holds at most 16 bits, in bytes 0 and 1, so the upper half of wdata and its strobes are never read"
