@@ -14,50 +14,68 @@ records every run that decided something.
 
 ## Status
 
-**Not signed off.** The block is at the trial-netlist stage: specification, model, RTL, testbench,
-constraints and the flow through placement exist at full size, and the scan, clock tree, routing and
-view stages are scripted but have not run end to end. No figure below comes from routed parasitics. The
-bench, coverage and mutant figures are from the RTL of commit `647ef11`, which is the head's RTL. The
-placement figures are from runs 04, 06 and 08 as marked; run 08 (RTL of `647ef11`, flow of `1e7ad73`)
-was stopped in setup repair, so the head's placement stage, which stops repair at 500 iterations, has
-not been run to the end. The picture is run 04's placement.
+**Not signed off.** Placement of the landed design is inside the 5% band at SS. The first full pass
+(run 10) took the earlier netlist of run 09 (RTL of `647ef11`) through scan, the clock tree and routing
+to a GDS with no routing violation, wrote the hand-off views, and ran the whole sign-off run and the
+project's own checks on it. The landed netlist has been through scan and the clock tree (run 13) but
+not yet routed. Each figure below names its run. Bench, coverage, mutant and placement figures are from
+the clean-clone CI run of `e45ed69` (run 12), whose RTL is the head's, and the picture is run 12's
+placement. The routed picture of run 10 is `runs/figures/route-run10.png`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| detection throughput | 8 cycles a tone | 8.000 | bench, workload run |
-| QR throughput | 16 cycles a tone | 16.000 | bench, workload run |
-| latency, rxv to llr | at most 40 cycles | 35 | bench, all runs |
-| LLRs bit-exact to the model | every beat | every beat of eleven runs | bench |
-| coverage | 90% of lines and branches | 100% of 1,369 lines and 524 branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
-| no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` |
-| setup at SS | no negative slack; placed within 5% of the period | -259.6 ps (TNS -38.2 ns) before repair, -144.5 ps in setup repair, ideal clocks | runs 06 and 08 |
-| hold at FF | no negative slack | -5.1 ps on SRAM inputs before hold repair; not measured on run 08 | run 04 |
-| SLVT share | at most 35% of cells | 7.3%; not measured on run 08 | run 04 |
-| utilization | 46% at about 1.3:1 | 43% placed (47,193 um2 on a 380 x 292 um core); not measured on run 08 | run 04 |
-| placed cells | about 50,000 | 151,927 synthesized (run 08's netlist); 157,467 placed in run 04 | runs 04 and 08 |
-| pins | written order, south and west | held by the floorplan check | run 04 |
-| routing layers | signals M1 to M7, M8/M9 grid | set in the flow; not routed yet | |
-| static IR drop | at most 3% per rail | not run | |
-| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passed sdc, constrained and exceptions on run 04 | run 04 |
+| detection throughput | 8 cycles a tone | 8.000 | bench, workload run (run 12) |
+| QR throughput | 16 cycles a tone | 16.000 | bench, workload run (run 12) |
+| latency, rxv to llr | at most 40 cycles | 35 | bench, all runs (run 12) |
+| LLRs bit-exact to the model | every beat | every beat of eleven runs | bench (run 12) |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | signoff coverage (run 12) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one more proved equivalent), 18 of 20 | signoff mutants (run 12) |
+| no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (run 12) |
+| setup at SS, placed | within 5% of the period (-50 ps) | -4.8 ps (TNS -35.1 ps), ideal clocks | run 12, `e45ed69` |
+| setup at SS, after the clock tree | no negative slack | -66.5 ps (TNS -14.1 ns) on the landed netlist; -198.6 ps at SS with extracted parasitics on run 09's netlist, whose worst paths the landed RTL removes | runs 13 and 10 |
+| hold at FF | no negative slack | -40.2 ps after hold repair, FF alone, placement parasitics; -18.6 ps at SS with extracted parasitics, FF not reported yet | run 10 |
+| SLVT share | at most 35% of cells | 8.8% of 180,245 cells | run 10 |
+| utilization | 46% at about 1.3:1 | 44.9% after the clock tree and hold repair on the landed netlist (49,835 um2 on a 380 x 292 um core, 1.30:1); 45.6% routed on run 09's netlist | runs 13 and 10 |
+| placed cells | about 50,000 | 149,510 synthesized, 150,584 placed (run 12); 180,245 after hold repair (run 10) | runs 10 and 12 |
+| pins | written order, south and west | held by the floorplan check | run 12 |
+| routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.7% of the resources used) | run 10 |
+| DRC | clean | detailed route ended with 0 violations and 0 antenna violations; sign-off DRC not yet reported | run 10 |
+| static IR drop | at most 3% per rail | not measured: it needs the gate-level workload, which stops on `scan_out` | run 10 |
+| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passed sdc, constrained and exceptions | run 12 |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
 the testbench with bit-exact LLRs, throughput and latency; coverage and mutants; the four-state
-simulation; constraints by mode; the floorplan, power grid and placement stages; the early sign-off run.
+simulation; constraints by mode; the floorplan, power grid and placement stages, with placed setup
+inside the 5% band; the early sign-off run; scan stitching (16 chains, 17,870 flops) and the clock tree
+stage; routing to a GDS with no router or antenna violation, sign-off LVS, equivalence and antenna on
+that layout, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order),
+all in run 10.
 
 Open, each in `signoff/pending` or `runs/`:
-- setup timing at placement misses the 5% band. Closing the strips beside the macro row took the worst
-  slack from -1,012 to -260 ps before repair (runs 05 and 06), and repair brings it to -144.5 ps (run
-  08); the worst paths left are the QR engine's normalization, written into the working columns and read
-  back in one cycle, and its projection lanes, which need a change to the engine's schedule;
-- the cell count is about three times the planned 50,000, so the branch count is 2, and the outline
-  has grown to keep 46% utilization;
-- scan stitching, the clock tree, routing, GDS, the hand-off views and the whole sign-off run have
-  scripts (`flow/scripts/scan.tcl`, `cts.tcl`, `route.tcl`, `views.tcl`; `make signoff`) but no end-to-end
-  run: on the run 04 placement, scan stitched 17,870 flops into 16 chains that the floorplan check traces
-  in full, and the broken-chain case of the scan shift simulation fails as it must; the clock tree stage
-  was stopped in setup repair;
-- no RTL freeze has been declared, so the outline is not yet in the locked limits.
+- the landed netlist has not been routed. Run 10 routed the earlier netlist of run 09 in 3 h 12 min, with
+  39 GB at the detailed route's peak, so the next pass has to start routing early in a session;
+- timing with extracted parasitics (run 10, run 09's netlist): -198.6 ps setup at SS on the QR lanes'
+  update products, which the landed RTL's operand bypass removes (-66.5 ps after the clock tree on the
+  landed netlist, run 13), and the reset port paths to the ready and valid outputs (-461.9 ps in func,
+  -1,837.7 ps in shift), which the head's constraints declare false; hold -18.6 ps at SS in func and
+  -66.5 ps at SS in shift on scan inputs from their ports; the other corners had not reported;
+- the gate-level simulation of run 10 fails every run, because its netlist drives `scan_out` from the
+  last chain flop in functional mode, where the interface wants 0. The scan stage now gates `scan_out`
+  with `scan_en` (`3bd50b1`), not yet through a full pass;
+- the clock tree stage repairs FF hold in a session with SS loaded too, where the CSR clock carries the
+  slow latency up to its gate, so it repairs CSR-side misses that do not exist with FF alone and ends
+  near -210 ps on them (runs 10 and 13); about half of the hold buffers sit on scan links between clock
+  leaves, because the chains are ordered before the tree;
+- the whole sign-off run of run 10 also found the core reset reaching 90 clock gate enables, through
+  ready outputs that the asynchronously asserted reset gates (DR-7), which needs enables from the
+  synchronized reset, an RTL change; and 4,274 registers and 91 SRAM inputs whose next state differs from
+  the RTL while the output equivalence passes, not traced yet. IR drop and power need the gate-level
+  workload, which stops on `scan_out`;
+- DRC, the clock and electrical checks and the remaining timing corners of that run had not reported
+  when this was written, and `make signoff` has not run as one command from a clean checkout;
+- the cell count is about three times the planned 50,000, so the branch count is 2;
+- no RTL freeze has been declared. On the 380 x 292 um core (1.30:1), run 10's routed design is at 45.6%
+  and the landed netlist at 44.9% after the clock tree and hold repair, within a point of DR-6's 46%.
 
 The block is flat, so no flat timing across levels is needed.
 
@@ -66,10 +84,12 @@ The block is flat, so no flat timing across levels is needed.
 The test command is `make ci`. It runs the model's tests, the four-state simulation (and its bad-reset
 case), and the sign-off command's lock, design, bench, mutant and coverage checks beside synthesis and
 the flow through placement, then the floorplan check (and its check on a bad pin order) and
-`signoff run --early` on the placed database. It takes about 80 minutes on 8 threads, most of it
+`signoff run --early` on the placed database. It takes about 65 minutes on 8 threads, most of it
 synthesis and global placement. `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and the project's own checks, and fails if any of them fails;
-it has not been run end to end.
+hand-off views, runs the whole sign-off and the project's own checks (four-state simulation, scan shift
+simulation, SLVT share, clock report, floorplan and scan targets on the routed database, each with its
+bad case where it has one), and fails if any of them fails. It has not been run end to end: its detailed
+route alone takes longer than a working session at this size (run 10).
 
 Required tools, all used where they are installed: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5, Icarus
