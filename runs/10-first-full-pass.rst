@@ -123,7 +123,7 @@ Whole sign-off run
 
 ``signoff run signoff/banian_msd.toml -j 12`` in the checkout of the pass (``cb0a363`` with the clock
 tree stage of ``e45ed69``), so with that commit's constraints and pending rows. It had not finished
-when this record was written, 50 minutes in; these groups had reported:
+when this record was written, an hour in; these groups had reported:
 
 .. code-block:: text
 
@@ -132,6 +132,9 @@ when this record was written, 50 minutes in; these groups had reported:
    FAIL  equiv        6 of 7 items passed   fail pending/*: nothing fails under the pending row banian_msd:equiv
    FAIL  lvs          7 of 8 items passed   fail pending/*: nothing fails under the pending row banian_msd:lvs
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+   FAIL  drc          3 of 4 items passed   fail pending/*: nothing fails under the pending row banian_msd:drc
+         note: the deck ran on 234 of the die's 1170 windows; --seed draws others
+         note: 122313 markers lie in 18 rules that stock blocks break too, and are not judged
    gatesim: fail final/test=workload ... fails from seed1, seed2, seed3, ones: BENCH FAIL: 20 mismatches
             in workload, stopped, after: [cycle 6] MISMATCH: scan_out 5cad in functional mode (every run)
    design: fail constant_output (s_axil_bresp[0], s_axil_rresp[0]) and unread_input (18 inputs,
@@ -162,8 +165,9 @@ edges. That needs an RTL change (enables from the synchronized reset). The two s
 AXI4-Lite bits that the register map never uses; the head lists them under ``[[allow]]`` with that
 reason.
 
-Antenna, equivalence and LVS pass on the routed design and fail only because their pending rows are
-still in place; the head drops those rows. Equivalence compared the routed netlist with the RTL with
+Antenna, equivalence, LVS and DRC (on the 234 windows that the deck drew) pass on the routed design and
+fail only because their pending rows are still in place; the head drops those rows. Power and IR drop
+stop, like the gate-level simulation, on ``scan_out`` in the workload run. Equivalence compared the routed netlist with the RTL with
 ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out.
 
 Gate-level simulation fails every run in its sixth cycle: the routed netlist drives ``scan_out`` from
@@ -172,7 +176,8 @@ want it at 0. The scan stage now gates each ``scan_out`` with ``scan_en`` (``3bd
 scan stage on run 12's placement (all 16 chains traced and shifted), not yet in a full pass. Because
 every run stops there, the gate-level simulation says nothing else about this netlist.
 
-Timing with extracted parasitics, from the run's reports (func and shift at SS had finished):
+Timing with extracted parasitics, from the run's reports (func at SS and TT, shift at SS and FF had
+finished):
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +189,15 @@ Timing with extracted parasitics, from the run's reports (func and shift at SS h
      - -461.9 ps on the reset port paths to the AXI4-Lite outputs; -198.6 ps otherwise
        (``u_qr.update_q_im`` to a lane's update product)
      - -18.6 ps
+   * - func, TT
+     - met outside the reset port paths (worst +89.3 ps, ``chest_tvalid``)
+     - -20.0 ps in a detector branch (``scale_part`` to ``u_scaled.q``)
    * - shift, SS
      - -1,837.7 ps on reset port paths to the core's ready and valid outputs
      - -66.5 ps on scan inputs from their ports
+   * - shift, FF
+     - met outside the reset port paths
+     - -44.3 ps on scan inputs from their ports
 
 Every reset port path here is ready or valid falling with its reset, which the head's constraints of
 both modes declare false (run 09). The shift mode is not timed by the flow's own stages, so its input
@@ -216,7 +227,7 @@ that on some links. With the limit at 32 (``3bd50b1``) the same database traces 
 17,870 of 17,870 flops, which the shift simulation confirms. The clock report's SPEF read-back warns
 about the scan input buffers, whose names carry brackets. The scan stage names new ones without them.
 
-Not seen: the remaining timing corners, power, IR drop, DRC, the clock and electrical checks and the
-other groups that had not reported when this record was written, the four-state
+Not seen: func at FF, shift at TT, the clock and electrical checks and the other groups that had not
+reported when this record was written, the four-state
 simulation on this checkout (it passes on the head's RTL, run 12), and ``make signoff`` as one command
 from a clean checkout.
