@@ -89,8 +89,8 @@ the flow through placement, then the floorplan check (and its check on a bad pin
 synthesis and global placement. `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and the project's own checks (four-state simulation, scan shift
 simulation, SLVT share, clock report, floorplan and scan targets on the routed database, each with its
-bad case where it has one), and fails if any of them fails. It has not been run end to end: its detailed
-route alone takes longer than a working session at this size (run 10).
+bad case where it has one), and fails if any of them fails. It has not been run end to end as one
+command; at this size its routing stage alone took 3 h 12 min and 40 GB (run 10).
 
 Required tools, all used where they are installed: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5, Icarus
