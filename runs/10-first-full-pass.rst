@@ -176,8 +176,7 @@ want it at 0. The scan stage now gates each ``scan_out`` with ``scan_en`` (``3bd
 scan stage on run 12's placement (all 16 chains traced and shifted), not yet in a full pass. Because
 every run stops there, the gate-level simulation says nothing else about this netlist.
 
-Timing with extracted parasitics, from the run's reports (func at SS and TT, shift at SS and FF had
-finished):
+Timing with extracted parasitics, from the run's reports (all but shift at TT had finished):
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +191,10 @@ finished):
    * - func, TT
      - met outside the reset port paths (worst +89.3 ps, ``chest_tvalid``)
      - -20.0 ps in a detector branch (``scale_part`` to ``u_scaled.q``)
+   * - func, FF
+     - met outside the reset port paths
+     - -24.3 ps into the tone store's entry registers (``u_detector.u_context`` and ``u_qr.rinv`` to
+       ``u_tone_store.gen_entry[0]``)
    * - shift, SS
      - -1,837.7 ps on reset port paths to the core's ready and valid outputs
      - -66.5 ps on scan inputs from their ports
@@ -227,7 +230,7 @@ that on some links. With the limit at 32 (``3bd50b1``) the same database traces 
 17,870 of 17,870 flops, which the shift simulation confirms. The clock report's SPEF read-back warns
 about the scan input buffers, whose names carry brackets. The scan stage names new ones without them.
 
-Not seen: func at FF, shift at TT, the clock and electrical checks and the other groups that had not
+Not seen: shift at TT, the clock and electrical checks and the other groups that had not
 reported when this record was written, the four-state
 simulation on this checkout (it passes on the head's RTL, run 12), and ``make signoff`` as one command
 from a clean checkout.

@@ -33,7 +33,7 @@ placement. The routed picture of run 10 is `runs/figures/route-run10.png`.
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (run 12) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -4.8 ps (TNS -35.1 ps), ideal clocks | run 12, `e45ed69` |
 | setup at SS, after the clock tree | no negative slack | -66.5 ps (TNS -14.1 ns) on the landed netlist; -198.6 ps at SS with extracted parasitics on run 09's netlist, whose worst paths the landed RTL removes | runs 13 and 10 |
-| hold at FF | no negative slack | -40.2 ps after hold repair, FF alone, placement parasitics; with extracted parasitics -18.6 ps at SS and -20.0 ps at TT in func, -44.3 ps at FF in shift (scan inputs), func at FF not reported yet | run 10 |
+| hold at FF | no negative slack | -40.2 ps after hold repair, FF alone, placement parasitics; with extracted parasitics -24.3 ps at FF, -20.0 ps at TT and -18.6 ps at SS in func, -44.3 ps at FF in shift (scan inputs) | run 10 |
 | SLVT share | at most 35% of cells | 8.8% of 180,245 cells | run 10 |
 | utilization | 46% at about 1.3:1 | 44.9% after the clock tree and hold repair on the landed netlist (49,835 um2 on a 380 x 292 um core, 1.30:1); 45.6% routed on run 09's netlist | runs 13 and 10 |
 | placed cells | about 50,000 | 149,510 synthesized, 150,584 placed (run 12); 180,245 after hold repair (run 10) | runs 10 and 12 |
@@ -58,8 +58,8 @@ Open, each in `signoff/pending` or `runs/`:
   update products, which the landed RTL's operand bypass removes (-66.5 ps after the clock tree on the
   landed netlist, run 13), and the reset port paths to the ready and valid outputs (-461.9 ps in func,
   -1,837.7 ps in shift), which the head's constraints declare false; func at TT meets setup outside
-  those paths; hold misses by up to 20 ps in func and 67 ps in shift (scan inputs from their ports, which
-  the flow's stages do not time in the shift mode's budgets); func at FF had not reported;
+  those paths, and so does func at FF; hold misses by up to 24 ps in func and 67 ps in shift (scan
+  inputs from their ports, which the flow's stages do not time in the shift mode's budgets);
 - the gate-level simulation of run 10 fails every run, because its netlist drives `scan_out` from the
   last chain flop in functional mode, where the interface wants 0. The scan stage now gates `scan_out`
   with `scan_en` (`3bd50b1`), not yet through a full pass;
@@ -72,7 +72,7 @@ Open, each in `signoff/pending` or `runs/`:
   synchronized reset, an RTL change; and 4,274 registers and 91 SRAM inputs whose next state differs from
   the RTL while the output equivalence passes, not traced yet. IR drop and power need the gate-level
   workload, which stops on `scan_out`;
-- the clock and electrical checks and func at FF of that run had not reported when this was written,
+- the clock and electrical checks and shift at TT of that run had not reported when this was written,
   and `make signoff` has not run as one command from a clean checkout;
 - the cell count is about three times the planned 50,000, so the branch count is 2;
 - no RTL freeze has been declared. On the 380 x 292 um core (1.30:1), run 10's routed design is at 45.6%
