@@ -165,8 +165,9 @@ edges. That needs an RTL change (enables from the synchronized reset). The two s
 AXI4-Lite bits that the register map never uses; the head lists them under ``[[allow]]`` with that
 reason.
 
-Antenna, equivalence, LVS and DRC (on the 234 windows that the deck drew) pass on the routed design and
-fail only because their pending rows are still in place; the head drops those rows. Power and IR drop
+Antenna, equivalence, LVS, DRC (on the 234 windows that the deck drew) and the power grid check (which
+reported later, 7 of 8 items) pass on the routed design and fail only because their pending rows are
+still in place; the head drops those rows. Power and IR drop
 stop, like the gate-level simulation, on ``scan_out`` in the workload run. Equivalence compared the routed netlist with the RTL with
 ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out.
 

@@ -47,8 +47,8 @@ Closed: the specification, interface and review table; the model and its tests; 
 the testbench with bit-exact LLRs, throughput and latency; coverage and mutants; the four-state
 simulation; constraints by mode; the floorplan, power grid and placement stages, with placed setup
 inside the 5% band; the early sign-off run; scan stitching (16 chains, 17,870 flops) and the clock tree
-stage; routing to a GDS with no router or antenna violation, sign-off LVS, DRC, equivalence and antenna
-on that layout, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order),
+stage; routing to a GDS with no router or antenna violation, sign-off LVS, DRC, equivalence, antenna
+and power grid on that layout, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order),
 all in run 10.
 
 Open, each in `signoff/pending` or `runs/`:
