@@ -53,6 +53,7 @@ module banian_msd (
   logic         csr_phase_q;
   logic         csr_clk;
   logic         rst;
+  logic         rst_sync_n;
   logic         csr_rst;
 
   // CSRs
@@ -134,12 +135,14 @@ module banian_msd (
 
   // Ready and valid outputs are gated by the reset ports themselves rather than by the synchronizers'
   // first stages. A port-to-port path is the shortest that can meet the 1 ns reset bound less the 900 ps
-  // AXI4-Lite output budget, and the outputs still fall the moment a reset asserts.
+  // AXI4-Lite output budget, and the outputs still fall the moment a reset asserts. Inside, the input
+  // handshakes take the core synchronizer's output (rst_sync_n), which falls with the same assertion, so
+  // that the raw reset reaches only the synchronizers' flops.
   msd_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_async_n(),
+    .rst_async_n(rst_sync_n),
     .rst(rst)
   );
 
@@ -191,6 +194,7 @@ module banian_msd (
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_n),
+    .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
     .chest_tdata(chest_tdata),
     .chest_tuser(chest_tuser),
@@ -266,6 +270,7 @@ module banian_msd (
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_n),
+    .rst_sync_n(rst_sync_n),
     .csr_rst(csr_rst),
     .rxv_tuser(rxv_tuser),
     .rxv_tlast(rxv_tlast),

@@ -8,6 +8,7 @@ module msd_chest_in (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_async_n,
+  input  logic         rst_sync_n,
   input  logic         scan_en,
 
   input  logic [95:0]  chest_tdata,
@@ -53,6 +54,7 @@ module msd_chest_in (
   logic        h_valid_d;
   logic [9:0]  h_tone_q;
   logic        ready_q;
+  logic        ready;
   logic        ready_d;
 
   logic        beat_q;
@@ -76,9 +78,12 @@ module msd_chest_in (
   logic [95:0] column_q [4];
 
   // The port stays closed while rst is high too. rst_async_n rises before rst falls, and a beat
-  // taken on that edge would be lost in the reset.
-  assign chest_tready = rst_async_n & ~rst & (ready_q | (state_q == EMPTY & ~beat_q));
-  assign handshake = chest_tvalid & chest_tready;
+  // taken on that edge would be lost in the reset. The raw reset port gates only the port itself: inside,
+  // the handshake takes the synchronizer's output instead, which falls with the same assertion but is a
+  // flop of this clock, so the raw reset reaches no register or clock gate enable.
+  assign ready = ~rst & (ready_q | (state_q == EMPTY & ~beat_q));
+  assign chest_tready = rst_async_n & ready;
+  assign handshake = chest_tvalid & ready & rst_sync_n;
 
   // accepted beat flags
   always_ff @(posedge clk) begin

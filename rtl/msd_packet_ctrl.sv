@@ -7,6 +7,7 @@ module msd_packet_ctrl (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_async_n,
+  input  logic        rst_sync_n,
   input  logic        csr_rst,
 
   input  logic [4:0]  rxv_tuser,
@@ -188,8 +189,10 @@ module msd_packet_ctrl (
   end
 
   // Issue cycle
+  // The raw reset port gates only the port; the handshake inside takes the synchronizer's output,
+  // which falls with the same assertion, so the raw reset reaches no register.
   assign rxv_tready = ready_q & rst_async_n;
-  assign handshake = rxv_tvalid & rxv_tready;
+  assign handshake = rxv_tvalid & ready_q & rst_sync_n;
   assign issue = handshake & issue_q;
   assign issue_start = issue & start_q;
   assign drop = handshake & ~issue_q;

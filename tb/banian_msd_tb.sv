@@ -1397,6 +1397,12 @@ module banian_msd_tb;
       fail($sformatf("first chest handshake after the core reset at edge %0d, expected %0d", core_first_chest_edge,
                      core_first_edge));
     end
+    // a second core reset while the cut channel's rest is being dropped: the beat that the port refused at
+    // the reset is no drop
+    wait_cycles(200);
+    core_reset_assert(3'b001, 3'b001, 400);
+    check_drops("DROPS kept in a core reset while chest beats are dropped");
+    core_reset_release();
     wait_chest_idle("rest of the cut channel", 40000);
     wait_cycles(20);
     check_channel("rest of the cut channel dropped");
@@ -1438,6 +1444,19 @@ module banian_msd_tb;
     check_channel("after packet 3");
     check_status("after the core resets");
     check_drops("after the core resets");
+
+    // a core reset while stale rxv beats are being dropped: the beat that the port refused at the reset
+    // is no drop, so DROPS counts only the beats taken before and after it
+    start_dropped(4'd3, 40, 1'b0, 1'b0, OFFER_ANY);
+    core_reset_assert(3'b010, 3'b010, 400);
+    check_drops("DROPS kept in the third core reset");
+    core_reset_release();
+    // the reset forgot channel 3, so the waiting beats are stale only once a newer channel comes
+    start_full_channel(case_channel[CASE_QAM16], 4'd4);
+    wait_rxv_idle("stale beats cut by the third core reset", 40000);
+    wait_chest_idle("channel 4", 40000);
+    wait_cycles(20);
+    check_drops("after the third core reset");
   endtask
 
   // DR-4: CSR reset alone in mid-traffic, then one while a first beat waits on armed settings
