@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # outline, in um
-# The core is sized for 46% utilization at about 1.3:1 from the two-branch synthesis (run 03):
-# 18,300 um2 of logic grows to about 24,000 um2 with placement repair, scan and the tree, and
-# with 27,097 um2 of macros that needs 111,000 um2. Both sides are re-derived from the placed
-# area after the first full pass and fixed at RTL freeze.
-set core_width 380.0
-set core_height 292.0
+# The core is sized for 46% utilization at 1.3:1 from the area after the clock tree and hold repair
+# of the landed netlist (run 13): 49,835 um2 with the macros, which routing does not grow (run 10), needs
+# 108,337 um2, so 375.3 x 288.7 um. The first sizing, 380 x 292 um from the two-branch synthesis
+# (run 03), left the routed design at 45.6% (run 10). Fixed at RTL freeze.
+set core_width 375.3
+set core_height 288.63
 set core_margin 2.16
 
 # taps, in um
