@@ -22,7 +22,8 @@ timed = /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(BUILD_DIR)/logs/runtime.txt
 stage = $(call timed,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/scripts/$(1).tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-final check-floorplan-bad pin-order FORCE
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-final check-floorplan-bad \
+  check-floorplan-util-bad pin-order FORCE
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -87,6 +88,15 @@ check-floorplan-bad: $(BUILD_DIR)/place.odb
 	! ODB=$(BUILD_DIR)/place.odb ORDER=tests/cases/bad_pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep '^FAIL pin_order' $(BUILD_DIR)/reports/check_floorplan_bad.txt
+
+# The check must fail on a routed database whose cells cover 50% of the core.
+check-floorplan-util-bad: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/reports
+	ODB=$(BUILD_DIR)/final.odb OUT=$(BUILD_DIR)/over_full.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/over_full.tcl
+	! ODB=$(BUILD_DIR)/over_full.odb ORDER=flow/pin_order.csv EXPECT= \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan_util_bad.txt
+	grep '^FAIL utilization' $(BUILD_DIR)/reports/check_floorplan_util_bad.txt
 
 # later stages, CI and sign-off
 include flow/post.mk

@@ -410,9 +410,13 @@ output. Because the two clocks come from one source, paths between them are time
 paths, and no synchronizer stands between the core and the CSRs.
 
 Each reset is asserted asynchronously and released by its own synchronizer (``msd_reset_sync``): two flops
-with an asynchronous clear give the port-gating reset, and a third, plain flop gives the synchronous reset
-that every other flop uses. An asynchronous assertion that reached synchronous-reset flops directly could
-reset one flop of a handshake at one edge and its partner at the next, through the skew of the reset tree.
+with an asynchronous clear, and a third, plain flop gives the synchronous reset that every other flop uses.
+An asynchronous assertion that reached synchronous-reset flops directly could reset one flop of a handshake
+at one edge and its partner at the next, through the skew of the reset tree. The reset ports themselves
+gate only the ready and valid outputs, so that these fall the moment a reset asserts. Inside, the chest
+and rxv handshakes are gated by the core synchronizer's second flop, which falls with the same assertion
+but is a flop of ``clk``: the raw reset reaches no register or clock gate enable but the synchronizers'
+own flops (run 10's crossing check found it at 90 registers and enables through the gated readies).
 ASAP7 has no scan flop with an asynchronous reset, so the four synchronizer flops with a clear stay out of
 the scan chains.
 

@@ -26,7 +26,7 @@ signoff-early: $(BUILD_DIR)/place.odb
 # every stage to GDS and the views, then the command and the project's own checks
 # Every check runs even after another has failed, and the target fails if any did.
 own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
-  check-floorplan-bad
+  check-floorplan-bad check-floorplan-util-bad
 signoff: route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
