@@ -435,7 +435,7 @@ The eight macros are 20.33 x 166.6 um with every pin on the west edge on M4: rea
 address, control and clock at the north end. They stand in one row flush with the north core edge, in R0
 (pins west) and MY (pins east), as four pin-to-pin pairs around 20 um channels, with neighbouring pairs back
 to back. Each channel carries the 184 signal pins of its two macros and serves as the vertical bus between
-them and the logic band below. The band is about 70 um high and runs west to east as the CSRs and QR
+them and the logic band below. The band is about 120 um high and runs west to east as the CSRs and QR
 engine, the tone store control, the rotation, the branches and the select unit, so that each unit lies next
 to the channel that feeds it and the select unit lies over the LLR pins.
 
@@ -451,14 +451,14 @@ to the channel that feeds it and the select unit lies over the LLR pins.
    * - macro row width
      - 243 um
      - 8 x 20.33 + 4 channels of 20 um
-   * - logic area, placed
-     - about 6,500 um2 at first estimate
-     - synthesis plus scan, taps, repair and tree
+   * - logic area, after the tree and hold repair
+     - 22,738 um2 (about 6,500 um2 at first estimate)
+     - run 13: 49,835 um2 with the macros
    * - core
-     - about 308 x 237 um (73,000 um2)
+     - 375.300 x 288.630 um (108,323 um2); first estimate about 308 x 237 um
      - 46% utilization at 1.3:1
    * - logic band
-     - about 70 um
+     - about 120 um
      - core height less the macro height
 
 Utilization is the area of cells (taps included, fill and decap left out) plus macros over the core,
@@ -466,9 +466,12 @@ measured on the routed design. The outline is sized from the placed area after c
 of the first full pass and then fixed.
 
 The synthesized netlist came out at about three times the first estimate (18,300 um2 of logic at two
-branches), so the trial outline is 380 x 292 um and the band below the macro row is about 123 um high.
-The macro row is narrower than the core, which leaves a strip of about 66 x 167 um beside each outer
-macro. Soft blockages keep logic out of these strips and out of the channels, as they would otherwise
+branches), so the trial outline was 380 x 292 um, on which the routed design of the first full pass
+ended at 45.6% (run 10). The outline is fixed at RTL freeze from the area after the clock tree and hold
+repair of the landed netlist (49,835 um2 with the macros, run 13) at 46% and 1.3:1: a core of
+375.300 x 288.630 um (108,323 um2) in a die of 379.620 x 292.950 um (111,210 um2), with 2.16 um
+margins. The band below the macro row is then about 120 um high. The macro row is narrower than the
+core, which leaves a strip of about 66 x 167 um beside each outer macro. Soft blockages keep logic out of these strips and out of the channels, as they would otherwise
 draw units away from the band. In a trial without the strip blockages, the QR engine climbed the west
 strip and its square-root unit ended 150 um above the rest of the engine (run 05 in the run records). The whole
 netlist is therefore placed in the band, at about 45% of its area.
