@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/banian_msd.toml
 SYSTEM_PYTHON ?= /usr/bin/python3
 
-.PHONY: ci model-test signoff-function signoff-early signoff check-vt
+.PHONY: ci model-test signoff-function signoff-early signoff signoff-record check-vt
 
 # The function checks run beside synthesis and placement, which leave most cores idle, and the checks
 # on the placed database follow.
@@ -34,3 +34,8 @@ signoff: route views
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# A whole run that writes runs/signoff.csv, the figures that the record check holds later runs to.
+# Run it after a change that moves them, and commit the file; CI can't record.
+signoff-record: route views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record

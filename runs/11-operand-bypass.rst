@@ -52,8 +52,8 @@ paths to the outputs false (run 09); those paths ended with positive slack here.
 Setup repair now ends with every endpoint met at its own estimate, and detailed placement and mirroring
 give back 5.9 ps. The worst paths left are the lanes' inner products from ``u_qr.dot_q``, the update
 products from the coefficient registers and the detector's normalization, each within 6 ps. Placement
-is inside the 5% band (-50 ps) with ideal clocks and placement parasitics. The picture is
-``runs/figures/place.png``.
+is inside the 5% band (-50 ps) with ideal clocks and placement parasitics. The picture of the same
+RTL's placement in run 12 is ``runs/figures/place-run12.png``.
 
 A second change was tried on top: the Q rows of the update read a cycle earlier and held in the lane
 beside its multipliers, for run 09's worst path. It passed the unit QR bench and the top bench, but its
