@@ -130,3 +130,21 @@ Runs
      - not routed
      - not routed
      - 49,835 after the tree, 44.9% of the core
+   * - 14
+     - ``4d872f0``
+     - ``make signoff`` on a clean clone from run 12's placement, 10 threads: scan, clock tree, routing, GDS, views, whole sign-off run, own checks
+     - -66.5 after the tree; routed and extracted -80.3 (func), TT and FF met
+     - -14.1 after the tree; -18.6 routed and extracted
+     - -207.8 after hold repair (two-corner session); routed and extracted -74.6 at FF, -20.4 at SS
+     - 0 at global route
+     - 0 router violations, 0 antenna violations; sign-off DRC passes on the 234 of 1,170 windows drawn, LVS passes
+     - 49,837 after the tree and routed, 44.9% of the core
+   * - 15
+     - ``c999720`` (RTL freeze ``cc66e05``)
+     - CI in a clean worktree (synthesis and placement, 8 threads), then scan and clock tree (4 threads), 375.3 x 288.63 um core
+     - -103.8 before repair, -3.5 at the end of placement; -90.3 after the tree
+     - -25.4 ps at the end of placement; -21.4 after the tree
+     - -4.8 before hold repair; -204.1 after hold repair (two-corner session)
+     - not routed
+     - not routed
+     - 46,556 placed (149,836 cells synthesized); 49,801 after the tree, 46.0% of the core

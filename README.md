@@ -6,77 +6,94 @@ diagonals and the detection order in eight `fakeram7_2048x39` SRAMs, and detects
 a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat ASAP7 block,
 `banian_msd`, to be closed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![placed layout](runs/figures/place.png)
+![routed layout, run 14](runs/figures/route-run14.png)
 
 The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
-interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model is `model/msd_model.py`, and `runs/`
-records every run that decided something.
+interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model
+is `model/msd_model.py`, and `runs/` records every run that decided something.
 
 ## Status
 
-**Not signed off.** Placement of the landed design is inside the 5% band at SS. The first full pass
-(run 10) took the earlier netlist of run 09 (RTL of `647ef11`) through scan, the clock tree and routing
-to a GDS with no routing violation, wrote the hand-off views, and ran the whole sign-off run and the
-project's own checks on it. The landed netlist has been through scan and the clock tree (run 13) but
-not yet routed. Each figure below names its run. Bench, coverage, mutant and placement figures are from
-the clean-clone CI run of `e45ed69` (run 12), whose RTL is the head's, and the picture is run 12's
-placement. The routed picture of run 10 is `runs/figures/route-run10.png`.
+**Not signed off.** `make signoff` ran on a clean clone of `4d872f0` (run 14): scan, the clock tree,
+routing to a GDS with no router violation, the hand-off views, the whole sign-off run and the project's
+own checks. Its whole sign-off run had not ended when this was landed: after 2 h 15 min it had reported 24
+groups (below and in run 14's record), and routing, IR drop, clocks, levels, goals, faults, record and
+the constraint checks (sdc, constrained and exceptions, which CI runs on the placed database) were
+still to come, so the verdict is not recorded yet. The project's own checks ran on the same build by
+the same make targets beside it: each check passed, and each bad case failed. The picture above is
+run 14's routed design.
+
+**RTL freeze: `cc66e05`.** Its one change after run 14's netlist gates the chest and rxv handshakes
+with the core reset synchronizer's output, which run 14's crossing check calls for. Later RTL changes
+need a reason from a report, a review or a failing test. The outline is fixed with it (`c999720`): core
+375.300 x 288.630 um (108,323 um2, 1.30:1), die 379.620 x 292.950 um (111,210 um2), sized from the
+area after the clock tree and hold repair for 46%. The frozen RTL on that outline has been through
+synthesis, placement and the clock tree (run 15, 46.0% after the tree), not routed; CI rebuilds its
+placement. Run 14's figures therefore come from the RTL of `7bec6f9` on the 380 x 292 um core.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| detection throughput | 8 cycles a tone | 8.000 | bench, workload run (run 12) |
-| QR throughput | 16 cycles a tone | 16.000 | bench, workload run (run 12) |
-| latency, rxv to llr | at most 40 cycles | 35 | bench, all runs (run 12) |
-| LLRs bit-exact to the model | every beat | every beat of eleven runs | bench (run 12) |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | signoff coverage (run 12) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one more proved equivalent), 18 of 20 | signoff mutants (run 12) |
-| no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (run 12) |
-| setup at SS, placed | within 5% of the period (-50 ps) | -4.8 ps (TNS -35.1 ps), ideal clocks | run 12, `e45ed69` |
-| setup at SS, after the clock tree | no negative slack | -66.5 ps (TNS -14.1 ns) on the landed netlist; -198.6 ps at SS with extracted parasitics on run 09's netlist, whose worst paths the landed RTL removes | runs 13 and 10 |
-| hold at FF | no negative slack | -40.2 ps after hold repair, FF alone, placement parasitics; with extracted parasitics -24.3 ps at FF, -20.0 ps at TT and -18.6 ps at SS in func, -44.3 ps at FF in shift (scan inputs) | run 10 |
-| SLVT share | at most 35% of cells | 8.8% of 180,245 cells | run 10 |
-| utilization | 46% at about 1.3:1 | 44.9% after the clock tree and hold repair on the landed netlist (49,835 um2 on a 380 x 292 um core, 1.30:1); 45.6% routed on run 09's netlist | runs 13 and 10 |
-| placed cells | about 50,000 | 149,510 synthesized, 150,584 placed (run 12); 180,245 after hold repair (run 10) | runs 10 and 12 |
-| pins | written order, south and west | held by the floorplan check | run 12 |
-| routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.7% of the resources used) | run 10 |
-| DRC | clean | router 0 violations, antenna 0; sign-off DRC passes on the 234 of 1,170 windows its deck drew | run 10 |
-| static IR drop | at most 3% per rail | not measured: it needs the gate-level workload, which stops on `scan_out` | run 10 |
-| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passed sdc, constrained and exceptions | run 12 |
+| detection throughput | 8 cycles a tone | 8.000 | bench, workload run (runs 14, 15) |
+| QR throughput | 16 cycles a tone | 16.000 | bench, workload run (runs 14, 15) |
+| latency, rxv to llr | at most 40 cycles | 35 | bench, all runs (runs 14, 15) |
+| LLRs bit-exact to the model | every beat | every beat of eleven runs, in RTL and on the routed netlist | bench and gate-level simulation (run 14) |
+| coverage | 90% of lines and branches | 99.8% of lines (1,388 of 1,391), 99.8% of branches (528 of 529) | signoff coverage (run 15; passes in run 14) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15) |
+| no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
+| setup at SS, placed | within 5% of the period (-50 ps) | -3.5 ps (TNS -25.4 ps), ideal clocks | run 15, `c999720` |
+| setup, routed, extracted | no negative slack | -80.3 ps at SS in func (846 endpoints, TNS -18.6 ns, detector normalization); met at TT and FF, and in shift | run 14 |
+| hold, routed, extracted | no negative slack | -74.6 ps at FF (SRAM 7's write data), -33.2 ps at TT, -20.4 ps at SS (chest_tdata inputs); shift the same | run 14 |
+| SLVT share | at most 35% of cells | 8.1% of 171,343 cells | run 14 |
+| utilization | 46% at about 1.3:1 | 44.9% routed on the 380 x 292 um core (run 14); 46.0% after the clock tree on the frozen outline (run 15) | runs 14, 15 |
+| placed cells | about 50,000 | 149,836 synthesized (run 15); 171,343 after hold repair (run 14) | runs 14, 15 |
+| pins | written order, south and west | held by the floorplan check | runs 14, 15 |
+| routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (10.9% of the resources used) | run 14 |
+| DRC | clean | router 0 violations, antenna 0; sign-off DRC passes on the 234 of 1,170 windows its deck drew | run 14 |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | run 14 |
+| static IR drop | at most 3% per rail | not reported when landed (the power grid check passes) | run 14 |
+| port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 
-Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
-the testbench with bit-exact LLRs, throughput and latency; coverage and mutants; the four-state
+Closed: the specification, interface and review table; the model and its tests; the RTL of every unit,
+frozen; the testbench with bit-exact LLRs, throughput and latency; coverage and mutants; the four-state
 simulation; constraints by mode; the floorplan, power grid and placement stages, with placed setup
-inside the 5% band; the early sign-off run; scan stitching (16 chains, 17,870 flops) and the clock tree
-stage; routing to a GDS with no router or antenna violation, sign-off LVS, DRC, equivalence, antenna
-and power grid on that layout, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order),
-all in run 10.
+inside the 5% band; the early sign-off run; scan (16 chains, 17,870 flops with `scan_out` gated by
+`scan_en`) and the clock tree stage; routing to a GDS with no router or antenna violation; the hand-off
+views (GDS, LEF, Liberty at SS, TT and FF one session a corner, netlist, SPEF, SDC, pin order); sign-off
+size, design, structure, bench, coverage, mutants, equivalence, gate-level simulation of every bench
+run, LVS, DRC (on the windows its deck drew), power grid, power, parasitics, corners, placement and
+macros on run 14's layout; the project's own checks on the routed design, each seen to fail on its bad
+input (four-state simulation, scan shift simulation, SLVT share, utilization and pin order in the
+floorplan check).
 
-Open, each in `signoff/pending` or `runs/`:
-- the landed netlist has not been routed. Run 10 routed the earlier netlist of run 09 in 3 h 12 min, with
-  39 GB at the detailed route's peak, so the next pass has to start routing early in a session;
-- timing with extracted parasitics (run 10, run 09's netlist): -198.6 ps setup at SS on the QR lanes'
-  update products, which the landed RTL's operand bypass removes (-66.5 ps after the clock tree on the
-  landed netlist, run 13), and the reset port paths to the ready and valid outputs (-461.9 ps in func,
-  -1,837.7 ps in shift), which the head's constraints declare false; func at TT meets setup outside
-  those paths, and so does func at FF; hold misses by up to 24 ps in func and 67 ps in shift (scan
-  inputs from their ports, which the flow's stages do not time in the shift mode's budgets);
-- the gate-level simulation of run 10 fails every run, because its netlist drives `scan_out` from the
-  last chain flop in functional mode, where the interface wants 0. The scan stage now gates `scan_out`
-  with `scan_en` (`3bd50b1`), not yet through a full pass;
-- the clock tree stage repairs FF hold in a session with SS loaded too, where the CSR clock carries the
-  slow latency up to its gate, so it repairs CSR-side misses that do not exist with FF alone and ends
-  near -210 ps on them (runs 10 and 13); about half of the hold buffers sit on scan links between clock
-  leaves, because the chains are ordered before the tree;
-- the whole sign-off run of run 10 also found the core reset reaching 90 clock gate enables, through
-  ready outputs that the asynchronously asserted reset gates (DR-7), which needs enables from the
-  synchronized reset, an RTL change; and 4,274 registers and 91 SRAM inputs whose next state differs from
-  the RTL while the output equivalence passes, not traced yet. IR drop and power need the gate-level
-  workload, which stops on `scan_out`;
-- the clock and electrical checks and shift at TT of that run had not reported when this was written,
-  and `make signoff` has not run as one command from a clean checkout;
+Open, each in `signoff/pending` and `runs/`:
+- the frozen RTL on the frozen outline has been through placement and the clock tree (run 15) but not
+  routed; every routed figure comes from run 14, the netlist of `4d872f0` on the 380 x 292 um core;
+- timing with extracted parasitics (run 14): setup -80.3 ps at SS in func on 846 endpoints, led by the
+  detector normalization's inverse; hold -74.6 ps at FF on SRAM 7's write data, whose clock pin arrives
+  209 ps after the launching register's (124 ps of it in the channel's clock buffer), -33.2 ps at TT and
+  -20.4 ps at SS on `chest_tdata` inputs, the same in shift; 9 pins over the 320 ps slew limit at SS.
+  No ECO has been run on the routed database yet. After the tree the frozen netlist is at -90.3 ps on
+  the chest column clock gates' enables (run 15);
+- the crossing check fails on run 14's netlist (rst_n reaching 90 registers and clock gate enables
+  through the gated readies); the frozen RTL passes it after the clock tree (run 15), not yet routed;
+- the register comparison with the RTL leaves 3,612 of 17,917 registers and 91 SRAM inputs unproved
+  (3,538 unmatched, 210 undecided, 74 differing), led by two-dimensional register arrays, while the
+  equivalence with the synthesized netlist and the gate-level simulation of every bench run pass; not
+  traced;
+- IR drop, routing, clocks, levels, goals, faults and record had not reported in run 14's whole run
+  when this was landed;
+- `runs/signoff.csv` has not been written (`make signoff-record`, another whole run);
+- run 14's whole run reads FAIL on six pending rows of `4d872f0` under which nothing fails any more
+  (gatesim, power, parasitics, corners, placement, macros); the head drops them;
+- the clock tree stage repairs FF hold in a session with SS loaded too, where csr_clk carries the slow
+  latency up to its gate, so it inserts buffers for CSR-side misses that do not exist with FF alone
+  (11,756 hold buffers in run 14, 15,211 in run 15); a third of them sat on scan links in run 10,
+  because the chains are ordered before the tree;
+- the shift mode's port budgets are not timed by the flow's stages, so scan and chest input hold in
+  shift gets no repair of its own;
 - the cell count is about three times the planned 50,000, so the branch count is 2;
-- no RTL freeze has been declared. On the 380 x 292 um core (1.30:1), run 10's routed design is at 45.6%
-  and the landed netlist at 44.9% after the clock tree and hold repair, within a point of DR-6's 46%.
+- run 14's lock check read N/A, as no lock was beside its clone; `signoff lock` on the head passes;
+- CI takes about an hour, not the 20 minutes aimed at (synthesis about 14 and placement about 35).
 
 The block is flat, so no flat timing across levels is needed.
 
@@ -85,12 +102,17 @@ The block is flat, so no flat timing across levels is needed.
 The test command is `make ci`. It runs the model's tests, the four-state simulation (and its bad-reset
 case), and the sign-off command's lock, design, bench, mutant and coverage checks beside synthesis and
 the flow through placement, then the floorplan check (and its check on a bad pin order) and
-`signoff run --early` on the placed database. It takes about 65 minutes on 8 threads, most of it
-synthesis and global placement. `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and the project's own checks (four-state simulation, scan shift
-simulation, SLVT share, clock report, floorplan and scan targets on the routed database, each with its
-bad case where it has one), and fails if any of them fails. It has not been run end to end as one
-command; at this size its routing stage alone took 3 h 12 min and 40 GB (run 10).
+`signoff run --early` on the placed database. It takes about 60 minutes on 8 threads, most of it
+synthesis and global placement.
+
+`make signoff` builds every stage from a clean checkout to GDS and the hand-off views, runs the whole
+sign-off and the project's own checks (four-state simulation, scan shift simulation, SLVT share, clock
+report, floorplan and scan targets on the routed database, each with its bad case where it has one),
+and fails if any of them fails. A stage is rebuilt when the content of its inputs changes, not their
+dates. In run 14 (`make signoff THREADS=10`) scan, the clock tree, routing and the views took about
+3 h 25 min from the placed database, detailed routing alone 2 h 41 min and 38 GB, and the whole
+sign-off run had not ended after 2 h 15 min. The routing stage needs most of a 48 GB machine's
+memory, so nothing else of size should run beside it.
 
 Required tools, all used where they are installed: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5, Icarus
