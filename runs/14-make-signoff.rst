@@ -121,8 +121,16 @@ with that commit's constraints and pending rows. The groups in the order they re
    FAIL  macros       7 of 8 items passed, 6577 s
            fail pending/*: nothing fails under the pending row banian_msd:macros: remove the row
 
-When this record was written, 2 h 15 min into the run, these had not reported: routing, IR drop, clocks,
-levels, goals, faults, record and the constraint checks (sdc, constrained, exceptions).
+   PASS  exceptions   3 of 3 items passed, 7705 s
+   PASS  constrained  19 of 19 items passed, 7706 s
+           note: timed by set_max_delay alone, with no port budget: csr_rst_n, rst_n
+   OPEN  clocks       11 of 13 items passed, 7706 s
+           fail slew/func/TT: 85.271 ps (at most 60), u_tone_store.gen_entry[1].rinv[45]$_DFF_P_/CLK; 2 of 17874 pins over
+           fail slew/shift/TT: the same
+   PASS  sdc          22 of 22 items passed, 7707 s
+
+When this record was written, 2 h 15 min into the run, these had not reported: routing, IR drop,
+levels, goals, faults and record.
 
 Every FAIL above is a pending row of ``4d872f0`` under which nothing fails any more: the gate-level
 simulation of every bench run, power, parasitics, corners, placement and macros pass on this layout,
@@ -135,7 +143,8 @@ normalization's inverse; TT and FF, and the shift mode, meet setup. Hold misses 
 7's write data: the SRAM's clock pin arrives 209 ps after the launching register's at FF, 124 ps of it
 in the channel's clock buffer, which drives a long wire up the channel, and the clock tree stage's hold
 repair saw that wire only as a placement estimate. At SS the hold misses are on ``chest_tdata`` inputs
-(-20.4 ps, 10 endpoints). Nine pins exceed the 320 ps slew limit at SS, among them a scan enable buffer.
+(-20.4 ps, 10 endpoints). Nine pins exceed the 320 ps slew limit at SS, among them a scan enable buffer, and two clock pins
+exceed the 60 ps clock slew at TT (85.3 ps), though not at SS or FF.
 None of these has had an ECO on the routed database yet.
 
 The crossing check finds ``rst_n`` reaching 90 registers and clock gate enables through the reset-gated

@@ -16,10 +16,9 @@ is `model/msd_model.py`, and `runs/` records every run that decided something.
 
 **Not signed off.** `make signoff` ran on a clean clone of `4d872f0` (run 14): scan, the clock tree,
 routing to a GDS with no router violation, the hand-off views, the whole sign-off run and the project's
-own checks. Its whole sign-off run had not ended when this was landed: after 2 h 15 min it had reported 24
-groups (below and in run 14's record), and routing, IR drop, clocks, levels, goals, faults, record and
-the constraint checks (sdc, constrained and exceptions, which CI runs on the placed database) were
-still to come, so the verdict is not recorded yet. The project's own checks ran on the same build by
+own checks. Its whole sign-off run had not ended when this was landed: after 2 h 15 min it had reported 28
+groups (below and in run 14's record), and routing, IR drop, levels, goals, faults and record were still
+to come, so the verdict is not recorded yet. The project's own checks ran on the same build by
 the same make targets beside it: each check passed, and each bad case failed. The picture above is
 run 14's routed design.
 
@@ -60,10 +59,10 @@ inside the 5% band; the early sign-off run; scan (16 chains, 17,870 flops with `
 `scan_en`) and the clock tree stage; routing to a GDS with no router or antenna violation; the hand-off
 views (GDS, LEF, Liberty at SS, TT and FF one session a corner, netlist, SPEF, SDC, pin order); sign-off
 size, design, structure, bench, coverage, mutants, equivalence, gate-level simulation of every bench
-run, LVS, DRC (on the windows its deck drew), power grid, power, parasitics, corners, placement and
-macros on run 14's layout; the project's own checks on the routed design, each seen to fail on its bad
-input (four-state simulation, scan shift simulation, SLVT share, utilization and pin order in the
-floorplan check).
+run, LVS, DRC (on the windows its deck drew), power grid, power, parasitics, corners, placement, macros,
+sdc, constrained and exceptions on run 14's layout; the project's own checks on the routed design, each
+seen to fail on its bad input (four-state simulation, scan shift simulation, SLVT share, utilization and
+pin order in the floorplan check).
 
 Open, each in `signoff/pending` and `runs/`:
 - the frozen RTL on the frozen outline has been through placement and the clock tree (run 15) but not
@@ -71,7 +70,8 @@ Open, each in `signoff/pending` and `runs/`:
 - timing with extracted parasitics (run 14): setup -80.3 ps at SS in func on 846 endpoints, led by the
   detector normalization's inverse; hold -74.6 ps at FF on SRAM 7's write data, whose clock pin arrives
   209 ps after the launching register's (124 ps of it in the channel's clock buffer), -33.2 ps at TT and
-  -20.4 ps at SS on `chest_tdata` inputs, the same in shift; 9 pins over the 320 ps slew limit at SS.
+  -20.4 ps at SS on `chest_tdata` inputs, the same in shift; 9 pins over the 320 ps slew limit at SS,
+  and 2 clock pins over the 60 ps clock slew at TT (85.3 ps).
   No ECO has been run on the routed database yet. After the tree the frozen netlist is at -90.3 ps on
   the chest column clock gates' enables (run 15);
 - the crossing check fails on run 14's netlist (rst_n reaching 90 registers and clock gate enables
@@ -80,8 +80,8 @@ Open, each in `signoff/pending` and `runs/`:
   (3,538 unmatched, 210 undecided, 74 differing), led by two-dimensional register arrays, while the
   equivalence with the synthesized netlist and the gate-level simulation of every bench run pass; not
   traced;
-- IR drop, routing, clocks, levels, goals, faults and record had not reported in run 14's whole run
-  when this was landed;
+- IR drop, routing, levels, goals, faults and record had not reported in run 14's whole run when this
+  was landed;
 - `runs/signoff.csv` has not been written (`make signoff-record`, another whole run);
 - run 14's whole run reads FAIL on six pending rows of `4d872f0` under which nothing fails any more
   (gatesim, power, parasitics, corners, placement, macros); the head drops them;
