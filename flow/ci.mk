@@ -24,15 +24,21 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
 # every stage to GDS and the views, then the command and the project's own checks
-# Every check runs even after another has failed, and the target fails if any did.
+# The command runs in the background with its own job count, since routing has ended and the cores are
+# free; the project's own checks run beside it. Every check runs even after another has failed, and the
+# target fails if any did. The command's output is printed when it ends and kept in logs/signoff_run.log.
+SIGNOFF_JOBS ?= $(THREADS)
 own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
   check-floorplan-bad check-floorplan-util-bad
 signoff: route views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	status=0; rm -f $(BUILD_DIR)/logs/signoff_run.rc; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(BUILD_DIR)/logs/signoff_run.rc; } \
+	  > $(BUILD_DIR)/logs/signoff_run.log 2>&1 & pid=$$!; \
 	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	wait $$pid; cat $(BUILD_DIR)/logs/signoff_run.log; \
+	test "$$(cat $(BUILD_DIR)/logs/signoff_run.rc 2>/dev/null)" = 0 || { echo "FAIL signoff run"; status=1; }; \
 	exit $$status
 
 # A whole run that writes runs/signoff.csv, the figures that the record check holds later runs to.
