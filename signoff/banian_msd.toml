@@ -1,5 +1,5 @@
 # Banian-MSD sign-off configuration, following the implementation
-include = "signoff/banian_msd.limits.toml"
+include = ["signoff/banian_msd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # The block is large: the mutant analysis that sets aside or proves a survivor needs more than the
