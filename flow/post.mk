@@ -1,17 +1,20 @@
-# Stages after placement (scan, clock tree, routing) and the checks on their results
+# Stages after placement (scan, clock tree, routing, ECO) and the checks on their results
 
-.PHONY: scan cts route views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
+.PHONY: scan cts route eco views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/final.odb
+eco: $(BUILD_DIR)/eco.odb
 
 stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
+stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
 settings_route = $(settings_floorplan) $(shell klayout -v)
+settings_eco = $(settings_route) $(DONT_USE_CELLS)
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 	$(call stage,scan)
@@ -21,6 +24,12 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
+
+# The ECO repairs slew, setup and hold on the routed database. It is not yet part of make signoff,
+# whose views and checks read final.odb, because its detailed route has not been run through.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
+	DESIGN=final $(call stage,extract)
+	$(call stage,eco)
 
 # hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC, pin order
 views: $(BUILD_DIR)/views/banian_msd_FF.lib
