@@ -47,4 +47,5 @@ Hand-off
 The hand-off views are GDS, LEF, Liberty for SS, TT and FF (written one corner a session), the netlist,
 SPEF, the constraints and the pin order, all written by ``make views`` into ``build/banian_msd/views``.
 The Liberty views are written without the input driving cell, so the top level sets its own drivers.
-They come from the routed database, which does not exist yet, so no view has been handed over.
+They come from the routed database. Until the block is signed off, views written from a build are for
+trial integration only.

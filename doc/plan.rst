@@ -487,3 +487,9 @@ M1 and M2 carry the rails, M5 and M6 the straps, and M7, M8 and M9 a mesh. Macro
 M4 rails on M5. Static IR drop is judged with feed points on M9 at a 50 um pitch for each rail, where the
 modem die's bumps land, with 3 mW for each active macro, against 3% of the supply. Signal routing uses M1
 to M7.
+
+The M9 straps come in VSS and VDD pairs every 25 um, so every second VDD strap carries a column of VDD
+bumps 50 um apart, and the VSS bumps sit on the straps between them, 25 um off in both directions. That
+gives 48 VDD and 35 VSS bumps on the die. We take a bump pad as 16 um across, covering 16 um of its
+strap, so each bump feeds the strap at five points 4 um apart rather than at one, which would overstate the drop
+in the thin M9. ``scripts/bump_sources.py`` writes these points into ``signoff/bumps.toml``.
