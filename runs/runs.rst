@@ -148,3 +148,12 @@ Runs
      - not routed
      - not routed
      - 46,556 placed (149,836 cells synthesized); 49,801 after the tree, 46.0% of the core
+   * - 16
+     - ``6b853ea`` (RTL freeze ``cc66e05``)
+     - ``make signoff`` on a clean clone from an empty build folder, 10 threads: synthesis to routing, fill and GDS; stopped before the views and the whole sign-off run
+     - -3.5 at the end of placement; -90.3 after the tree; routed: see run 16
+     - -21.4 after the tree
+     - -204.1 after hold repair (two-corner session)
+     - 0 at global route (11.3%)
+     - 0 router violations, 0 antenna violations
+     - 49,801 after the tree and routed, 46.0% of the core
