@@ -205,6 +205,6 @@ project's own checks then ran side by side with the ECO trial:
 
 The crossing check passes on the routed layout of the frozen RTL, and only the stale pending row made it
 a FAIL; the head drops that row and the utilization row. When this record was written, 43 minutes into
-that run, the timing groups had finished func at SS and FF and were at func TT, one scene at a time, and
+that run, its timing tool was at func TT, one scene at a time, and
 routing, IR drop, power, parasitics, slack, clocks, electrical and corners had not reported. The scan
 shift simulation through every chain of the routed netlist was still running.
