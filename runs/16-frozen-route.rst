@@ -202,9 +202,10 @@ project's own checks then ran side by side with the ECO trial:
    PASS utilization: 46.0% of the core, target 46% with 1.0 points over
    PASS scan_chains: 16 of 16 chains traced from scan_in to the scan_out of the same index
    FAIL utilization: 50.0% of the core, target 46% with 1.0 points over   (the bad case)
+   PASS 16 chains shifted through                                        (make scan-sim, 28 min)
 
 The crossing check passes on the routed layout of the frozen RTL, and only the stale pending row made it
 a FAIL; the head drops that row and the utilization row. When this record was written, 43 minutes into
 that run, its timing tool was at func TT, one scene at a time, and
 routing, IR drop, power, parasitics, slack, clocks, electrical and corners had not reported. The scan
-shift simulation through every chain of the routed netlist was still running.
+shift simulation passed through all 16 chains of the routed netlist.

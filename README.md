@@ -61,10 +61,10 @@ router or antenna violation at 46.0% (run 16); sign-off placement, macros and cr
 routed layout; sign-off size, design, structure, bench, coverage, mutants, equivalence, gate-level
 simulation of every bench run, LVS, DRC (on the windows its deck drew), power grid, power, parasitics,
 corners, sdc, constrained and exceptions on run 14's layout; the project's own checks, each seen to fail
-on its bad input: on run 16's routed design the SLVT share, the floorplan check (utilization, pin order,
-macros, scan chains) with its utilization bad case, and the clock report; the four-state simulation
-and the floorplan check's pin-order bad case in CI; the scan shift simulation and the SLVT bad case on
-run 14's routed design.
+on its bad input: on run 16's routed design the SLVT share, the scan shift simulation through all 16
+chains, the floorplan check (utilization, pin order, macros, scan chains) with its utilization bad
+case, and the clock report; the four-state simulation and the floorplan check's pin-order bad case in
+CI; the scan shift simulation's broken-chain case and the SLVT bad case on run 14's routed design.
 
 Open, each in `signoff/pending` and `runs/`:
 - `make signoff` has not run end to end: run 16 stopped it after routing, so the views, the whole
