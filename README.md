@@ -19,9 +19,9 @@ clean clone of `6b853ea`, from an empty build folder: synthesis, placement, scan
 routing to a GDS with no router violation and no antenna violation, at 46.0% utilization. Routing took
 3 h 31 min, so make was stopped once it had ended, before the views and the whole sign-off run, which
 need about two and a half hours more than the session had. `make signoff` has therefore not yet run end
-to end, and no whole-run verdict is recorded. The sign-off groups that judge the routed layout ran on
-run 16's database with `--only` (listed below and in run 16's record), and so did the project's own
-checks. Run 14's whole run (`4d872f0`, the RTL before the freeze on the 380 x 292 um core) had
+to end, and no whole-run verdict is recorded. The sign-off groups that judge the routed layout were started on
+run 16's database with `--only`, and placement, macros and crossings had passed when this was landed
+(run 16's record). The project's own checks ran on the same database and passed. Run 14's whole run (`4d872f0`, the RTL before the freeze on the 380 x 292 um core) had
 reported 28 groups before it was stopped. The picture above is run 16's routed design.
 
 **RTL freeze: `cc66e05`.** Its one change after run 14's netlist gates the chest and rxv handshakes
@@ -45,11 +45,11 @@ The outline is fixed with it (`c999720`): core 375.300 x 288.630 um (108,323 um2
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
 | utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) | floorplan check and sign-off placement, run 16 |
 | placed cells | about 50,000 | 149,836 synthesized; 170,727 routed, with 15,211 hold buffers | run 16 |
-| pins | written order, south and west | held by the floorplan check | runs 14, 15 |
+| pins | written order, south and west | held by the floorplan check on the routed design | run 16 |
 | routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used); detailed route 0 violations | run 16 |
 | DRC | clean | router 0 violations, antenna 0 (run 16); sign-off DRC passes on the 234 of 1,170 windows its deck drew (run 14) | runs 14, 16 |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | run 14 |
-| static IR drop | at most 3% per rail | not reported when landed (the power grid check passes) | run 14 |
+| static IR drop | at most 3% per rail, fed at the M9 bumps | not judged yet with the bump feed points (run 16's run had not reported it); the power grid check passes (run 14) | runs 14, 16 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit,
