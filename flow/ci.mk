@@ -28,11 +28,13 @@ signoff-early: $(BUILD_DIR)/place.odb
 # free; the project's own checks run beside it. Every check runs even after another has failed, and the
 # target fails if any did. The command's output is printed when it ends and kept in logs/signoff_run.log.
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_ARGS=--record also writes runs/signoff.csv, the figures that the record check holds later runs to
+SIGNOFF_ARGS ?=
 own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
   check-floorplan-bad check-floorplan-util-bad
 signoff: route views
 	status=0; rm -f $(BUILD_DIR)/logs/signoff_run.rc; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(BUILD_DIR)/logs/signoff_run.rc; } \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/logs/signoff_run.rc; } \
 	  > $(BUILD_DIR)/logs/signoff_run.log 2>&1 & pid=$$!; \
 	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
