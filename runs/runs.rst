@@ -157,3 +157,12 @@ Runs
      - 0 at global route (11.3%)
      - 0 router violations, 0 antenna violations
      - 49,801 after the tree and routed, 46.0% of the core
+   * - 17
+     - ``ceb8874`` (RTL freeze ``cc66e05``)
+     - ``make signoff`` on a clean clone with run 16's build (stages taken by their content stamps): views, whole sign-off run with ``--record``, own checks; SIGNOFF OPEN
+     - -89.9 routed and extracted (func); TT and FF met
+     - -32.2 routed and extracted
+     - -39.7 routed and extracted (-35.5 at SS)
+     - 0 at global route (run 16)
+     - 0 router violations (run 16); sign-off routing 0 rule violations, DRC passes on 228 of 1,140 windows, LVS passes
+     - 49,801 after the tree and routed, 46.0% of the core; 170,727 cells
