@@ -10,11 +10,13 @@ eco: $(BUILD_DIR)/eco.odb
 stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
-stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_eco_route := flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
 settings_route = $(settings_floorplan) $(shell klayout -v)
 settings_eco = $(settings_route) $(DONT_USE_CELLS)
+settings_eco_route = $(settings_route)
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 	$(call stage,scan)
@@ -25,11 +27,16 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
 
-# The ECO repairs slew, setup and hold on the routed database. It is not yet part of make signoff,
-# whose views and checks read final.odb, because its detailed route has not been run through.
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
+# The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
+# globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). It is
+# not yet part of make signoff, whose views and checks read final.odb; signoff judges the ECO's
+# database with -D layout=eco.
+$(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
 	DESIGN=final $(call stage,extract)
 	$(call stage,eco)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.sha256
+	$(call stage,eco_route)
 
 # hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC, pin order
 views: $(BUILD_DIR)/views/banian_msd_FF.lib
@@ -37,7 +44,7 @@ views: $(BUILD_DIR)/views/banian_msd_FF.lib
 $(BUILD_DIR)/views/banian_msd_FF.lib: $(BUILD_DIR)/final.odb flow/scripts/views.tcl constraints/func.sdc
 	rm -rf $(BUILD_DIR)/views
 	for corner in SS TT FF; do \
-	  CORNER=$$corner $(call timed,views_$$corner) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  CORNER=$$corner $(call timed,views_'$$corner') $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    -log $(BUILD_DIR)/logs/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
 

@@ -6,10 +6,14 @@ design = "design.json"
 # default minute under CI load, where one such mutant went unresolved.
 patience = 2
 
+# The layout judged: final (the routing stage's) by default; -D layout=eco judges the ECO's database.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/banian_msd/synth.v"
-odb = "build/banian_msd/final.odb"
-gds = "build/banian_msd/final.gds"
+odb = "build/banian_msd/$layout.odb"
+gds = "build/banian_msd/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,7 @@
 # eco: slew, setup and hold repair on the routed block, with extracted parasitics at every corner
+#
+# This stage repairs, legalises and routes the changed nets globally (eco_placed.odb); eco_route.tcl
+# routes them in detail in a session of its own, so that each half can be redone alone.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stream.tcl]
@@ -27,10 +30,28 @@ foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
   dict set start_location [$inst getName] [$inst getLocation]
 }
-global_route -start_incremental
-
-# Routed nets keep their extracted values. Repair still takes the nets that it changes from the
-# incremental route despite the placement estimates, and stops there with GRT-0703 (run 16).
+# The pins of each signal net, so that a net which gains or loses a pin (a removed buffer's loads,
+# say) is routed again even where none of its cells changed.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+# Repair runs without an incremental global route: started on a routed database, that route stops at
+# the first net that repair changes (GRT-0703 in run 16's trial), and the global router skips nets
+# that already have wires, so it has no routes to give the estimator. Nets that repair makes or
+# changes are estimated from their placement; every other net keeps its extracted values.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
@@ -51,17 +72,127 @@ proc report_slack {title} {
 }
 report_slack "routed"
 
+# slew on extracted wires
+# repair_design estimates each net that it visits from its placement, and there the nets that break
+# the slew limit with their extracted wires look sound (run 16: 6 violations seen by repair_design
+# against 115 pins on 3 nets in sign-off at FF). Each net with a pin over the limit here, with
+# extracted parasitics loaded, gets a buffer for each group of its loads that share a 30 um square,
+# placed at their centre, and a buffer driver below BUFx12f is replaced by it.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+# The database keeps the netlist's escaped brackets in names (gen_entry\[0\]); reports print them bare.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc split_slow_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [slew_violators] {
+    set slash [string last / $pin]
+    set inst [$block findInst [db_name [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "slew violator $pin is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set square [expr {30 * $micron}]
+  set count 0
+  foreach net [dict values $nets] {
+    set driver NULL
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" [list $iterm $x $y]
+    }
+    puts "slew: net [$net getName], [llength [$net getITerms]] pins in [dict size $groups] squares"
+    foreach members [dict values $groups] {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach member $members {
+        lassign $member iterm x y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $members]
+      incr count
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {double($sx) / $n / $micron}] [expr {double($sy) / $n / $micron}]] \
+        -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    }
+    if {$driver ne "NULL"} {
+      set master [[$driver getInst] getMaster]
+      if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} [$master getName] -> drive vt] && $drive < 12} {
+        replace_cell [get_cells [[$driver getInst] getName]] BUFx12f_ASAP7_75t_$vt
+      }
+    }
+  }
+  puts "slew: [dict size $nets] nets split by $count buffers"
+}
+split_slow_nets
+report_check_types -max_slew -violators
+
 # repair
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+report_slack "repaired, placement estimates for the changed nets"
 
 # legalisation
+# A cell whose new master has the old one's outline and pin shapes (a threshold voltage swap) keeps
+# its place and its wires, like an unchanged one.
+proc footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set footprints [dict create]
+proc same_footprint {old new} {
+  global footprints
+  foreach master [list $old $new] {
+    if {![dict exists $footprints $master]} {
+      dict set footprints $master [footprint $master]
+    }
+  }
+  return [expr {[dict get $footprints $old] eq [dict get $footprints $new]}]
+}
+proc kept {inst} {
+  global start_master
+  set name [$inst getName]
+  return [expr {[dict exists $start_master $name]
+    && [same_footprint [dict get $start_master $name] [[$inst getMaster] getName]]}]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+  if {[kept $inst] && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -73,18 +204,23 @@ foreach inst $locked {
 check_placement -verbose
 
 # wires of changed nets
-# A net whose pins were added, removed, resized or moved is routed again from scratch.
+# A net whose pins were added, removed, moved or given new shapes is routed again from scratch.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_master $name] || [dict get $start_master $name] ne [[$inst getMaster] getName]
-      || [dict get $start_location $name] ne [$inst getLocation]} {
+  if {![kept $inst] || [dict get $start_location $name] ne [$inst getLocation]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
@@ -96,36 +232,9 @@ foreach net [dict values $touched] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $start_master]}] cells added,\
   [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
-if {![design_is_routed -verbose]} {
-  error "Nets are left unrouted after the ECO"
-}
-
-# fill
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-report_design_area
-
-write_db $build/eco.odb
-write_def $build/eco.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/eco.v
-stream_gds eco
-
-# timing after the ECO
-# Extraction drops the router's patches, so it follows the last write of the database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
-}
-report_slack "after the ECO"
-report_checks -scenes SS -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.rpt
-report_checks -scenes FF -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.rpt
+# The global router routes only the nets without wires, that is those of the ECO, with the routing
+# stage's layers and adjustment, and the detailed router keeps every other net's wires.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -verbose
+write_db $build/eco_placed.odb

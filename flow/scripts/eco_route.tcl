@@ -1,0 +1,66 @@
+# eco_route: detailed routing, fill, views and timing of the ECO's database
+#
+# Reads eco_placed.odb, whose guides cover only the nets that the ECO changed; the detailed router
+# keeps every other net's wires.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stream.tcl]
+
+source $platform/liberty_suppressions.tcl
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build/eco_placed.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+
+proc report_slack {title} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+if {![design_is_routed -verbose]} {
+  error "Nets are left unrouted after the ECO"
+}
+
+# fill
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+report_design_area
+
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/eco.v
+stream_gds eco
+
+# timing after the ECO
+# Extraction drops the router's patches, so it follows the last write of the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+report_slack "after the ECO"
+report_checks -scenes SS -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.rpt
+report_checks -scenes FF -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.rpt
