@@ -166,3 +166,12 @@ Runs
      - 0 at global route (run 16)
      - 0 router violations (run 16); sign-off routing 0 rule violations, DRC passes on 228 of 1,140 windows, LVS passes
      - 49,801 after the tree and routed, 46.0% of the core; 170,727 cells
+   * - 18
+     - ``108fba1`` (ECO scripts)
+     - ECO stages on a copy of run 16's routed database: repair, legalisation and global route of the changed nets; detailed route not ended
+     - -45.0 after repair (session reading, placement estimates for changed nets)
+     - -1.7 after repair (same reading)
+     - -194.0 in the three-corner session (csr_clk latency mix; sign-off read -39.7 before the ECO)
+     - 0 at the ECO's global route (0.67%)
+     - not routed in detail
+     - +0.9% cell area in repair; 6,360 cells added

@@ -82,9 +82,12 @@ Open, each in `signoff/pending` and `runs/`:
   all behind flip-flops that always hold 1 once loaded and that synthesis removes; listing those under
   `[[retimed]]` does not serve, as the check's random cycles never change them. Both changes wait for
   the next synthesis, since they change the netlist that runs 16 and 17 judged;
-- no ECO has repaired the routed layout yet: `make eco` on run 16's database is being reworked so that
-  its repair no longer depends on an incremental global route (which stopped it with GRT-0703), and
-  it is not part of `make signoff`;
+- no ECO has reached sign-off yet. `make eco` (`108fba1`) now repairs the routed database without an
+  incremental global route (run 18): on run 16's database its session's setup at SS went from -89.9 to
+  -45.0 ps, with placement estimates for the 12,749 changed nets, and the five nets over the slew limit
+  on their extracted wires were split. Its detailed route (14 threads, 40.3 GB) left 9,421 violations
+  after its first iteration and had not ended when this was landed, so the ECO has no extracted or
+  sign-off figure and is not part of `make signoff`;
 - the clock tree stage repairs FF hold in a session with SS loaded too, where csr_clk carries the slow
   latency up to its gate, so it inserts buffers for CSR-side misses that do not exist with FF alone
   (15,211 hold buffers in runs 15 and 16); a third of them sat on scan links in run 10, because the
