@@ -2,8 +2,8 @@ Run 18: the ECO stages on run 16's routed database
 ==================================================
 
 ``make eco``'s stages, run by hand on a copy of run 16's ``final.odb`` (``flow/scripts/extract.tcl``, then
-``flow/scripts/eco.tcl`` on 4 threads and ``flow/scripts/eco_route.tcl`` on 14), with the scripts of the
-commit that lands them. The ECO of run 16's session stopped with GRT-0703 at its first setup move; this
+``flow/scripts/eco.tcl`` on 4 threads and ``flow/scripts/eco_route.tcl`` on 14), with the scripts of
+``108fba1``. The ECO of run 16's session stopped with GRT-0703 at its first setup move; this
 run decided how the stage repairs a routed database.
 
 What failed first
