@@ -157,4 +157,5 @@ Run by make beside the command, on the routed database and netlist:
    FAIL pin_order: 2 pins out of the order of tests/cases/bad_pin_order.csv    (bad case)
    FAIL utilization: 50.0% of the core, target 46% with 1.0 points over       (bad case)
 
-Every own check passes on the routed design and fails on its bad input.
+Every own check passes on the routed design, and each one with a bad case fails on it; the clock report
+has no bad case.

@@ -19,7 +19,8 @@ clone of `ceb8874`: make took synthesis to routing from run 16's build by their 
 had built them from an empty build folder), then wrote the views, ran the whole sign-off run with
 `--record` and the project's own checks, and exited 0. The sign-off command's verdict is SIGNOFF OPEN:
 24 groups pass, and the four that fail (rtl, slack, clocks, electrical) are each on the pending list
-with their figures. Every own check passes on the routed design and fails on its bad input. The whole
+with their figures. Every own check passes on the routed design, and each one with a bad case fails on
+it (the clock report has none). The whole
 run took 3 h 45 min; `runs/signoff.csv` holds its 18 recorded figures. The picture above is the routed
 design that runs 16 and 17 judged.
 
@@ -64,8 +65,8 @@ router or antenna violation at 46.0% (run 16); `make signoff` end to end with it
 run 17's whole run on that layout these groups pass: lock, design, size, structure, bench, coverage,
 equivalence, mutants, crossings, placement, gate-level simulation of every bench run, power grid, LVS,
 macros, DRC (on the windows its deck drew), parasitics, corners, power, IR drop, exceptions,
-constrained, sdc, routing and goals. The project's own checks pass on run 16's routed design and fail
-on their bad inputs (run 17): the four-state simulation, the scan shift simulation through all 16
+constrained, sdc, routing and goals. The project's own checks pass on run 16's routed design, and those
+with a bad case fail on it (run 17): the four-state simulation, the scan shift simulation through all 16
 chains, the SLVT share, the floorplan check (utilization, pin order, macros, scan chains) with its
 pin-order and utilization bad cases, and the clock report.
 
