@@ -470,7 +470,7 @@ branches), so the trial outline was 380 x 292 um, on which the routed design of 
 ended at 45.6% (run 10). The outline is fixed at RTL freeze from the area after the clock tree and hold
 repair of the landed netlist (49,835 um2 with the macros, run 13) at 46% and 1.3:1: a core of
 375.300 x 288.630 um (108,323 um2) in a die of 379.620 x 292.950 um (111,210 um2), with 2.16 um
-margins. The band below the macro row is then about 120 um high. The macro row is narrower than the
+margins. The limits hold the die to this outline as the goal `die_area_um2` (at most 111,210 um2). The band below the macro row is then about 120 um high. The macro row is narrower than the
 core, which leaves a strip of about 66 x 167 um beside each outer macro. Soft blockages keep logic out of these strips and out of the channels, as they would otherwise
 draw units away from the band. In a trial without the strip blockages, the QR engine climbed the west
 strip and its square-root unit ended 150 um above the rest of the engine (run 05 in the run records). The whole

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 placed cells
-cells = 100000
+# planned size about 150,000 synthesized cells at two branches, corrected from the trial
+# syntheses, which gave about three times the first estimate of 50,000
+cells = 300000
 
 [limits]
 ir_drop_pct = 3
@@ -110,3 +111,8 @@ max = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 40
+
+# outline fixed at RTL freeze: 46% utilization at 1.30:1
+[[goal]]
+figure = "die_area_um2"
+max = 111210
