@@ -1,19 +1,22 @@
 # Stages after placement (scan, clock tree, routing, ECO) and the checks on their results
 
-.PHONY: scan cts route eco views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
+.PHONY: scan cts hold route eco views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
+hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
 
 stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_hold := flow/scripts/hold.tcl flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc
 stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
-stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/spef_filter.py flow/scripts/settings.tcl constraints/func.sdc
 stamp_eco_route := flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
+settings_hold = $(settings_place)
 settings_route = $(settings_floorplan) $(shell klayout -v)
 settings_eco = $(settings_route) $(DONT_USE_CELLS)
 settings_eco_route = $(settings_route)
@@ -24,7 +27,19 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
 	$(call stage,cts)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
+# Hold in each mode at the corner where it binds, one corner a session, and then setup at SS again
+hold_steps := func:FF shift:FF shift:SS func:SS
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/hold.sha256
+	input=cts; for step in $(hold_steps); do \
+	  mode=$${step%:*}; corner=$${step#*:}; output=hold_$${mode}_$$corner; \
+	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_IN=$$input HOLD_OUT=$$output \
+	    $(call timed,hold_'$$mode'_'$$corner') $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/$$output.log flow/scripts/hold.tcl || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $(BUILD_DIR)/$$input.odb $@
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
 
 # The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
@@ -33,7 +48,10 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/route.sha256
 # database with -D layout=eco.
 $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
 	DESIGN=final $(call stage,extract)
-	$(call stage,eco)
+	for step in setup hold typical finish; do \
+	  ECO_STEP=$$step $(call timed,eco_'$$step') $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/eco_$$step.log flow/scripts/eco.tcl || exit 1; \
+	done
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.sha256
 	$(call stage,eco_route)

@@ -1,20 +1,27 @@
-# eco: slew, setup and hold repair on the routed block, with extracted parasitics at every corner
+# eco: slew, setup and hold repair on the routed block, one corner a session (ECO_STEP)
 #
-# This stage repairs, legalises and routes the changed nets globally (eco_placed.odb); eco_route.tcl
-# routes them in detail in a session of its own, so that each half can be redone alone.
+# The steps run in this order, each reading the database that the one before wrote:
+#   setup  (SS): slew on extracted wires, electrical repair, setup repair
+#   hold   (FF): hold repair
+#   typical (TT): hold repair at TT
+#   finish (SS): setup read again after the hold buffers, legalisation, and the global route of
+#                the changed nets (eco_placed.odb)
+# With SS, TT and FF in one session, csr_clk took the slow latency up to its gate at FF too, and
+# run 18's repair read hold at -194.0 ps where sign-off read -39.7. eco_route.tcl routes the changed
+# nets in detail in a session of its own.
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] stream.tcl]
+
+set step $::env(ECO_STEP)
+set corner [dict get {setup SS hold FF typical TT finish SS} $step]
+set input [dict get {setup final hold eco_setup typical eco_hold finish eco_typical} $step]
 
 source $platform/liberty_suppressions.tcl
-set corners {SS TT FF}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach file [liberty_files $corner] {
-    read_liberty -corner $corner $file
-  }
+define_corners $corner
+foreach file [liberty_files $corner] {
+  read_liberty -corner $corner $file
 }
-read_db $build/final.odb
+read_db $build/$input.odb
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
@@ -22,16 +29,10 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # starting point
-# Cells are locked around legalisation later, so that only the new and resized ones move.
-remove_fillers
-set start_master [dict create]
-set start_location [dict create]
-foreach inst [$block getInsts] {
-  dict set start_master [$inst getName] [[$inst getMaster] getName]
-  dict set start_location [$inst getName] [$inst getLocation]
-}
-# The pins of each signal net, so that a net which gains or loses a pin (a removed buffer's loads,
-# say) is routed again even where none of its cells changed.
+# The routed database's cells and nets are written down by the first step, so that the last one
+# can tell what changed: cells are locked around legalisation, so that only the new and resized
+# ones move, and a net that gains or loses a pin (a removed buffer's loads, say) is routed again
+# even where none of its cells changed.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -42,35 +43,63 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
+set state $build/eco_start.tcl
+if {$step eq "setup"} {
+  remove_fillers
+  set file [open $state w]
+  foreach inst [$block getInsts] {
+    puts $file [list dict set start_master [$inst getName] [[$inst getMaster] getName]]
+    puts $file [list dict set start_location [$inst getName] [$inst getLocation]]
   }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      puts $file [list dict set start_pins [$net getName] [net_pins $net]]
+    }
+  }
+  close $file
 }
+set start_master [dict create]
+set start_location [dict create]
+set start_pins [dict create]
+source $state
+
+# parasitics
 # Repair runs without an incremental global route: started on a routed database, that route stops at
 # the first net that repair changes (GRT-0703 in run 16's trial), and the global router skips nets
-# that already have wires, so it has no routes to give the estimator. Nets that repair makes or
-# changes are estimated from their placement; every other net keeps its extracted values.
+# that already have wires. Every net whose pins are as routed keeps its extracted values; a net that
+# an earlier step made or changed is left out of the SPEF and keeps its placement estimate.
 estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+    lappend changed $name
+  }
 }
+set spef $build/final.spef
+if {[llength $changed]} {
+  set file [open $build/eco_changed.txt w]
+  puts $file [join $changed \n]
+  close $file
+  exec python3 [file join [file dirname [info script]] spef_filter.py] $build/final.spef \
+    $build/eco_changed.txt $build/eco_kept.spef >@ stdout
+  set spef $build/eco_kept.spef
+}
+read_spef -corner $corner $spef
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
 proc report_slack {title} {
-  global corners
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts [format "%s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $title $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
+  set scene [sta::find_scene $::corner]
+  utl::info FLW 401 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
+    $title $::step $::corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+    [llength [[ord::get_db_block] getInsts]]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-report_slack "routed"
+report_slack "start"
 
 # slew on extracted wires
 # repair_design estimates each net that it visits from its placement, and there the nets that break
@@ -148,14 +177,23 @@ proc split_slow_nets {} {
   }
   puts "slew: [dict size $nets] nets split by $count buffers"
 }
-split_slow_nets
-report_check_types -max_slew -violators
 
 # repair
-repair_design -slew_margin 5 -verbose
-repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
-repair_timing -hold -hold_margin 15 -verbose
-report_slack "repaired, placement estimates for the changed nets"
+if {$step eq "setup"} {
+  split_slow_nets
+  report_check_types -max_slew -violators
+  repair_design -slew_margin 5 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+} elseif {$step eq "hold" || $step eq "typical"} {
+  repair_timing -hold -hold_margin [expr {$step eq "hold" ? 15 : 5}] -verbose
+} else {
+  repair_timing -setup -repair_tns 100 -max_iterations 500 -verbose
+}
+report_slack "repaired"
+if {$step ne "finish"} {
+  write_db $build/eco_$step.odb
+  exit
+}
 
 # legalisation
 # A cell whose new master has the old one's outline and pin shapes (a threshold voltage swap) keeps
@@ -231,6 +269,17 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $start_master]}] cells added,\
   [dict size $touched] nets to route again"
+
+# New cells by the name that the tools gave them, to account for every one
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_master [$inst getName]]} {
+    dict incr added [regsub -all {[0-9]+} [$inst getName] N]
+  }
+}
+dict for {pattern count} $added {
+  puts "ECO: $count new cells named $pattern"
+}
 
 # The global router routes only the nets without wires, that is those of the ECO, with the routing
 # stage's layers and adjustment, and the detailed router keeps every other net's wires.

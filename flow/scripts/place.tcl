@@ -38,8 +38,12 @@ repair_design
 # detailed placement and setup repair
 # Repair takes the worst path and the worst 5% of the failing endpoints. In run 08 it stood still at
 # -144.5 ps from iteration 370 to past 1,100, about 100 iterations a minute, so it stops at 500.
+# The margin covers what the tree and routing cost. Run 17 lost 86 ps on the worst path from
+# placement (-3.5 ps, ideal clocks) to routing (-89.9 ps), nearly all of it at the tree, whose
+# register skew was 122 ps. The designed tree aims at under half that skew, so placement repairs
+# to 50 ps beyond the period.
 detailed_placement
-repair_timing -setup -repair_tns 5 -max_iterations 500 -verbose
+repair_timing -setup -setup_margin 50 -repair_tns 5 -max_iterations 500 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

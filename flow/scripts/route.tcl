@@ -6,7 +6,7 @@ source $platform/liberty_suppressions.tcl
 foreach file [liberty_files SS] {
   read_liberty $file
 }
-read_db $build/cts.odb
+read_db $build/hold.odb
 set reports $build/reports
 
 # global route

@@ -235,8 +235,8 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
 
 # scan enable tree
 # Left to repair_design, the enable net of 16,000 pins became a string of 25 buffers (3 ns at
-# SS). It gets a tree instead: a buffer for each 12 um square of flops, one for each 60 um
-# square of those, and a root, fed from the scan_en port.
+# SS). It gets a tree instead: a buffer for each 12 um square of flops (32 loads at most, the
+# flow's fanout limit), one for each 60 um square of those, and a root, fed from the scan_en port.
 proc grid_groups {pins pitch} {
   set groups {}
   foreach pin $pins {
@@ -246,10 +246,70 @@ proc grid_groups {pins pitch} {
   return [dict values $groups]
 }
 
+# Placement buffered the clock gates' test enables as a string of small buffers from scan_en, one
+# BUFx2 driving gates 110 um apart (579 ps at SS in run 17). Those enables join the tree's leaves
+# beside the flops, and the buffers left without loads are removed.
+proc scan_enable_source {pin} {
+  set net [$pin getNet]
+  set string {}
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en"}] $string]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list 0 {}]
+    }
+    lappend string [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list 0 {}]
+}
+
+set enable_pins [lmap flop $scan_flops {$flop findITerm SE}]
+set gate_buffers {}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  lassign [scan_enable_source $pin] from_scan_en string
+  if {!$from_scan_en} {
+    error "The test enable of clock gate [$inst getName] is not driven from scan_en through buffers"
+  }
+  $pin disconnect
+  lappend enable_pins $pin
+  lappend gate_buffers {*}$string
+  incr gate_count
+}
+set removed 0
+# A string is removed from its far end, one buffer a pass.
+while {1} {
+  set freed 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $gate_buffers $inst] >= 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      incr freed
+    }
+  }
+  if {!$freed} {
+    break
+  }
+}
+puts "Clock gate test enables on the scan enable tree: $gate_count; buffers removed: $removed"
+
 set leaf_inputs {}
-foreach group [grid_groups [lmap flop $scan_flops {$flop findITerm SE}] [ord::microns_to_dbu 12]] {
-  for {set first 0} {$first < [llength $group]} {incr first 48} {
-    set loads [lrange $group $first [expr {$first + 47}]]
+foreach group [grid_groups $enable_pins [ord::microns_to_dbu 12]] {
+  for {set first 0} {$first < [llength $group]} {incr first 32} {
+    set loads [lrange $group $first [expr {$first + 31}]]
     lappend leaf_inputs [drive scan_enable_leaf_[llength $leaf_inputs] [$db findMaster BUFx6f_ASAP7_75t_L] $loads]
   }
 }

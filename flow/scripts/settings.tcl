@@ -49,6 +49,13 @@ proc read_constraints {sdc} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
+  # fanout
+  # Repair sized two placement buffers for 85 and 108 loads on estimated wires, and extracted
+  # they reached 446 ps at SS (run 17), against the Liberty limit of 320 ps. Slew grows with the
+  # load, so those wires met the limit up to about 60 loads; half of that leaves room for what
+  # the estimate misses.
+  set_max_fanout 32 [current_design]
+
   utl::teeStringBegin
   check_setup -verbose
   set messages [utl::teeStringEnd]
