@@ -74,7 +74,6 @@ module msd_chest_in (
   logic        abort;
 
   logic [3:0]  column_load;
-  logic [3:0]  column_gclk;
   logic [95:0] column_q [4];
 
   // The port stays closed while rst is high too. rst_async_n rises before rst falls, and a beat
@@ -180,22 +179,29 @@ module msd_chest_in (
     end
   end
 
-  // Matrix register, one clock gate a column. Beat 4t + j is column j of tone t. Beats taken while
+  // Matrix register, four clock gates a column. Beat 4t + j is column j of tone t. Beats taken while
   // EMPTY land in column 0, which is free then.
+  // A column once had one gate for its 96 flops. The tree then clocked that gate about 215 ps
+  // ahead of its flops, and the enable from chest_tvalid missed setup at SS by 59 ps in the
+  // whole sign-off run 17 (after RTL freeze). A gate for each 24 flops sits close to the leaves.
   for (genvar j = 0; j < 4; j++) begin : gen_column
     assign column_load[j] = handshake & (state_q != READY) & (count_q[1:0] == 2'(j));
 
-    msd_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(column_load[j]),
-      .scan_en(scan_en),
-      .gclk(column_gclk[j])
-    );
-
     logic [95:0] column;
 
-    always_ff @(posedge column_gclk[j]) begin
-      column <= chest_tdata;
+    for (genvar k = 0; k < 4; k++) begin : gen_part
+      logic part_gclk;
+
+      msd_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(column_load[j]),
+        .scan_en(scan_en),
+        .gclk(part_gclk)
+      );
+
+      always_ff @(posedge part_gclk) begin
+        column[24*k +: 24] <= chest_tdata[24*k +: 24];
+      end
     end
 
     assign column_q[j] = column;
