@@ -56,15 +56,23 @@ $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha2
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.sha256
 	$(call stage,eco_route)
 
-# hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC, pin order
-views: $(BUILD_DIR)/views/banian_msd_FF.lib
+# hand-off views
+# They are written from the layout that sign-off judges, final by default; LAYOUT=eco writes them
+# from the ECO's database. One session a corner, SS first, then a checksum of every file.
+LAYOUT ?= final
+stamp_views := flow/scripts/views.tcl flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc \
+  flow/pin_order.csv signoff/bumps.toml
+settings_views = $(openroad_version) layout $(LAYOUT)
 
-$(BUILD_DIR)/views/banian_msd_FF.lib: $(BUILD_DIR)/final.odb flow/scripts/views.tcl constraints/func.sdc
+views: $(BUILD_DIR)/views/SHA256SUMS
+
+$(BUILD_DIR)/views/SHA256SUMS: $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/stamps/views.sha256
 	rm -rf $(BUILD_DIR)/views
 	for corner in SS TT FF; do \
-	  CORNER=$$corner $(call timed,views_'$$corner') $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  LAYOUT=$(LAYOUT) CORNER=$$corner $(call timed,views_'$$corner') $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    -log $(BUILD_DIR)/logs/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
+	cd $(BUILD_DIR)/views && sha256sum * > SHA256SUMS
 
 # own checks
 scan-sim: $(BUILD_DIR)/final.odb
