@@ -124,7 +124,9 @@ minutes and routing 3 h 31 min, detailed routing alone 3 h 12 min and 39 GB; in 
 30 GB at most (the command 15.5 GB and one routing strip 14 GB, as read with ps).
 The routing stage needs most of a 48 GB machine's memory, so nothing else of size should run beside it.
 `make eco` runs the ECO stages on the routed database; they are not yet part of `make signoff` (see
-Status), and `signoff run signoff/banian_msd.toml -D layout=eco` judges their result.
+Status), and `signoff run signoff/banian_msd.toml -D layout=eco` judges their result. `make views`
+writes the hand-off views from the routed database, or from the ECO's with `LAYOUT=eco`, as the
+Banian-MSD integration notes describe.
 
 Required tools, all used where they are installed: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5, Icarus
