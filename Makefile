@@ -5,6 +5,9 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3
+# The layout that sign-off, the views and the own checks judge: eco, the ECO's database on the routed
+# one, or final, the routing stage's.
+LAYOUT ?= eco
 export BUILD_DIR FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 
@@ -35,7 +38,7 @@ ci-flow: place check-floorplan
 # A stamp holds the hashes of its stage's inputs and is rewritten only when they change, so a
 # stage is redone on new content and never on the fresh dates of a new checkout. Synthesis takes
 # only the clock period from the constraints.
-stamp_synth := $(VERILOG_FILES) $(wildcard design.json) flow/config.mk
+stamp_synth := $(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/scripts/synth_arrays.tcl
 stamp_floorplan := flow/scripts/floorplan.tcl flow/scripts/settings.tcl flow/pin_order.csv constraints/func.sdc
 stamp_pdn := flow/scripts/pdn.tcl flow/scripts/settings.tcl
 stamp_place := flow/scripts/place.tcl flow/scripts/settings.tcl constraints/func.sdc
@@ -79,8 +82,8 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # On the routed design the scan chains must be there.
-check-floorplan-final: $(BUILD_DIR)/final.odb
-	ODB=$(BUILD_DIR)/final.odb ORDER=flow/pin_order.csv EXPECT= \
+check-floorplan-final: $(BUILD_DIR)/$(LAYOUT).odb
+	ODB=$(BUILD_DIR)/$(LAYOUT).odb ORDER=flow/pin_order.csv EXPECT= \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a pin order with two pins swapped.
@@ -90,9 +93,9 @@ check-floorplan-bad: $(BUILD_DIR)/place.odb
 	grep '^FAIL pin_order' $(BUILD_DIR)/reports/check_floorplan_bad.txt
 
 # The check must fail on a routed database whose cells cover 50% of the core.
-check-floorplan-util-bad: $(BUILD_DIR)/final.odb
+check-floorplan-util-bad: $(BUILD_DIR)/$(LAYOUT).odb
 	mkdir -p $(BUILD_DIR)/reports
-	ODB=$(BUILD_DIR)/final.odb OUT=$(BUILD_DIR)/over_full.odb \
+	ODB=$(BUILD_DIR)/$(LAYOUT).odb OUT=$(BUILD_DIR)/over_full.odb \
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/over_full.tcl
 	! ODB=$(BUILD_DIR)/over_full.odb ORDER=flow/pin_order.csv EXPECT= \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan_util_bad.txt

@@ -23,7 +23,7 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-# every stage to GDS and the views, then the command and the project's own checks
+# every stage to GDS, the ECO and the views, then the command and the project's own checks on the layout
 # The command runs in the background with its own job count, since routing has ended and the cores are
 # free; the project's own checks run beside it. Every check runs even after another has failed, and the
 # target fails if any did. The command's output is printed when it ends and kept in logs/signoff_run.log.
@@ -32,9 +32,9 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
   check-floorplan-bad check-floorplan-util-bad
-signoff: route views
+signoff: $(BUILD_DIR)/$(LAYOUT).odb views
 	status=0; rm -f $(BUILD_DIR)/logs/signoff_run.rc; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/logs/signoff_run.rc; } \
+	{ signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/logs/signoff_run.rc; } \
 	  > $(BUILD_DIR)/logs/signoff_run.log 2>&1 & pid=$$!; \
 	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
@@ -45,5 +45,5 @@ signoff: route views
 
 # A whole run that writes runs/signoff.csv, the figures that the record check holds later runs to.
 # Run it after a change that moves them, and commit the file; CI can't record.
-signoff-record: route views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+signoff-record: $(BUILD_DIR)/$(LAYOUT).odb views
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -j $(THREADS) --record

@@ -43,9 +43,8 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
 
 # The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
-# globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). It is
-# not yet part of make signoff, whose views and checks read final.odb; signoff judges the ECO's
-# database with -D layout=eco.
+# globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). make
+# signoff judges it unless LAYOUT=final.
 $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
 	DESIGN=final $(call stage,extract)
 	for step in setup hold typical finish; do \
@@ -57,9 +56,8 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.
 	$(call stage,eco_route)
 
 # hand-off views
-# They are written from the layout that sign-off judges, final by default; LAYOUT=eco writes them
-# from the ECO's database. One session a corner, SS first, then a checksum of every file.
-LAYOUT ?= final
+# They are written from the layout that sign-off judges (LAYOUT). One session a corner, SS first,
+# then a checksum of every file.
 stamp_views := flow/scripts/views.tcl flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc \
   flow/pin_order.csv signoff/bumps.toml
 settings_views = $(openroad_version) layout $(LAYOUT)
@@ -75,14 +73,14 @@ $(BUILD_DIR)/views/SHA256SUMS: $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/stamps/vi
 	cd $(BUILD_DIR)/views && sha256sum * > SHA256SUMS
 
 # own checks
-scan-sim: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+scan-sim: $(BUILD_DIR)/$(LAYOUT).odb
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/$(LAYOUT).v --chains $(BUILD_DIR)/scan_chains.txt \
 	  --work $(BUILD_DIR)/scan_sim
 
 # The simulation must fail on a netlist with one flop of chain 5 cut off from its predecessor.
-scan-sim-bad: $(BUILD_DIR)/final.odb
+scan-sim-bad: $(BUILD_DIR)/$(LAYOUT).odb
 	mkdir -p $(BUILD_DIR)/reports
-	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/$(LAYOUT).v --chains $(BUILD_DIR)/scan_chains.txt \
 	  --work $(BUILD_DIR)/scan_sim_bad --break-chain 5 > $(BUILD_DIR)/reports/scan_sim_bad.txt
 	grep '^FAIL' $(BUILD_DIR)/reports/scan_sim_bad.txt
 
@@ -96,8 +94,8 @@ four-state-bad:
 	  scripts/four_state_sim.sh > $(BUILD_DIR)/reports/four_state_bad.txt
 	grep '^FAIL' $(BUILD_DIR)/reports/four_state_bad.txt
 
-vt-share: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/final.odb
+vt-share: $(BUILD_DIR)/$(LAYOUT).odb
+	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/$(LAYOUT).odb
 
 # The check must fail on a netlist with 40% SLVT cells.
 vt-share-bad:
@@ -106,8 +104,8 @@ vt-share-bad:
 	grep '^FAIL' $(BUILD_DIR)/reports/vt_share_bad.txt
 
 # One corner a session, because with two loaded csr_clk mixes their latencies.
-clock-report: $(BUILD_DIR)/final.odb
+clock-report: $(BUILD_DIR)/$(LAYOUT).odb
 	for corner in SS FF; do \
-	  DESIGN_DB=$(BUILD_DIR)/final.odb CLOCK_CORNER=$$corner \
+	  DESIGN_DB=$(BUILD_DIR)/$(LAYOUT).odb CLOCK_CORNER=$$corner \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/clock_report.tcl || exit 1; \
 	done

@@ -6,9 +6,10 @@ design = "design.json"
 # default minute under CI load, where one such mutant went unresolved.
 patience = 2
 
-# The layout judged: final (the routing stage's) by default; -D layout=eco judges the ECO's database.
+# The layout judged: eco (the ECO's database on the routed one) by default; -D layout=final judges
+# the routing stage's.
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/banian_msd/synth.v"
