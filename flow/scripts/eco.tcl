@@ -185,7 +185,12 @@ if {$step eq "setup"} {
   repair_design -slew_margin 5 -verbose
   repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
 } elseif {$step eq "hold" || $step eq "typical"} {
-  repair_timing -hold -hold_margin [expr {$step eq "hold" ? 15 : 5}] -verbose
+  # The platform bars the HB delay cells with every drive under 1 (*xp*). Hold repair may use them,
+  # since it places each beside its endpoint: with buffers alone, run 19's trial put 5,553 buffers
+  # on 845 repairs at FF (RSZ-0032 counts the repairs). The wires are extracted here, so a margin
+  # of 5 ps covers only the changed nets' routes.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5 -verbose
 } else {
   repair_timing -setup -repair_tns 100 -max_iterations 500 -verbose
 }

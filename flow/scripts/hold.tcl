@@ -18,6 +18,12 @@ read_db $build/$::env(HOLD_IN).odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+
+# delay cells
+# The platform bars every cell of drive under 1 (*xp*), the HB delay cells among them. Hold repair
+# may use them, since it places each beside its endpoint. With buffers alone, run 19's trial ECO
+# put 5,553 buffers on 845 repairs at FF (RSZ-0032 counts the repairs, not the buffers).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 
 # constraints
