@@ -10,6 +10,9 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(repository)/,$(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(repository)/design.json))
 export SDC_FILE = $(repository)/constraints/func.sdc
 
+# arrays
+export SYNTH_CANONICALIZE_TCL = $(repository)/flow/scripts/synth_arrays.tcl
+
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib

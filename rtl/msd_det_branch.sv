@@ -236,15 +236,25 @@ module msd_det_branch #(
     .bits(bits2_next)
   );
 
+  // Bit 0 of a sliced real level is always 1, as every I level is odd, so c2_re, c1_re and bank_b_re
+  // hold bits 6:1 and take bit 0 as a constant. Changed after the RTL freeze (cc66e05) because the
+  // register comparison of whole sign-off run 17 showed synthesis removing these flip-flops, which the
+  // comparison cannot pair with a constant.
+  always_ff @(posedge clk) begin
+    assert (c2_next_re[0] && c_next_re[0]);
+  end
+
   msd_det_hold #(
-    .WIDTH(26)
+    .WIDTH(25)
   ) u_layer2 (
     .clk(clk),
     .scan_en(scan_en),
     .load(stage[13]),
-    .d({bits2_next, c2_next_im, c2_next_re}),
-    .q({bits2_first, c2_im, c2_re})
+    .d({bits2_next, c2_next_im, c2_next_re[6:1]}),
+    .q({bits2_first, c2_im, c2_re[6:1]})
   );
+
+  assign c2_re[0] = 1'b1;
 
   // R products, with the points set up a stage early
   always_ff @(posedge clk) begin
@@ -275,19 +285,21 @@ module msd_det_branch #(
   always_ff @(posedge clk) begin
     case (1'b1)
       stage[13]: begin
-        bank_b_re <= c2_next_re;
+        bank_b_re[6:1] <= c2_next_re[6:1];
         bank_b_im <= c2_next_im;
       end
       stage[18]: begin
-        bank_b_re <= c_next_re;
+        bank_b_re[6:1] <= c_next_re[6:1];
         bank_b_im <= c_next_im;
       end
       default: begin
-        bank_b_re <= c2_re;
+        bank_b_re[6:1] <= c2_re[6:1];
         bank_b_im <= c2_im;
       end
     endcase
   end
+
+  assign bank_b_re[0] = 1'b1;
 
   always_ff @(posedge clk) begin
     m0 <= bank_ra * bank_a_re;
@@ -436,14 +448,16 @@ module msd_det_branch #(
   );
 
   msd_det_hold #(
-    .WIDTH(38)
+    .WIDTH(37)
   ) u_layer1 (
     .clk(clk),
     .scan_en(scan_en),
     .load(stage[18]),
-    .d({bits2_first, bits_next, c_next_im, c_next_re}),
-    .q({bits2_middle, bits1_first, c1_im, c1_re})
+    .d({bits2_first, bits_next, c_next_im, c_next_re[6:1]}),
+    .q({bits2_middle, bits1_first, c1_im, c1_re[6:1]})
   );
+
+  assign c1_re[0] = 1'b1;
 
   msd_det_hold #(
     .WIDTH(26)
