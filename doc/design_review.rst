@@ -133,3 +133,100 @@ reason for none) and the test or run that shows it.
        the block's registers, the latency through the gate included, as every other port's budget does.
        ``-source_latency_included`` would drop the latency up to the gate and hand it to the outside.
      - OpenSTA trial of both forms; sign-off timing in the first full pass
+
+Closure
+-------
+
+The first whole sign-off run (run 17) ended open on slack, electrical, clocks and rtl. Each class was
+traced to its cause before any fix, and the closure plan was reviewed once more against the
+requirements, the specification and the run records, by reading; its findings are CR-1 to CR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Port registers 421 to 511 ps against a mean of 476 ps at SS (86 of 890 beyond 50 ps); register
+       spread 122 ps; the macros' clock pins 148 ps after the mean, hung from a register leaf after the
+       tree was built.
+     - serious
+     - The tree of the specification's clock tree section: early leaves delayed to the mean, and each
+       channel's macros on a branch tapped where their pins land on the mean.
+     - runs 19 and 20 (run 20, estimated at SS: registers 531 to 617 ps, port registers -19 to +29 ps
+       from the mean, SRAM pins -5 to +18 ps); ``scripts/clock_report.tcl`` on the routed layout
+   * - C-2
+     - The clock tree stage repaired FF hold with SS loaded, so csr_clk carried the slow latency at FF
+       and the repair inserted 15,211 buffers, stopping at -204 ps on misses that sign-off does not see.
+     - serious
+     - A hold stage of its own, one corner a session: functional at FF, shift at FF and SS, then setup
+       at SS again.
+     - run 20: 7,797 hold cells against 15,211 (5,502 on scan links, 2,291 functional, 4 on ports)
+   * - C-3
+     - ``scan_in`` to the CSR block's scan inputs missed hold by 35.5 to 39.7 ps in both modes; the flow
+       never timed the shift mode.
+     - serious
+     - Shift-mode hold repair at FF and SS in the hold stage. OpenSTA leaves the registers behind the
+       clock gates untimed in that mode, so their links are repaired in the functional session.
+     - run 19 (85 endpoints, -38.0 to +10.0 ps at FF); run 20 (shift met at FF and SS before repair)
+   * - C-4
+     - The clock gates' test enables hung off ``scan_en`` on a string of placement buffers, one BUFx2
+       across 110 um (579 ps at SS); two placement buffers drove 85 and 108 loads (446 ps).
+     - medium
+     - Every gate's SE joins the scan enable tree's leaves, whose buffers take 32 loads at most; the
+       flow's repair works to a fanout limit of 32.
+     - run 20 (86 gate enables on the tree, 6 placement buffers removed); sign-off electrical on the
+       routed layout
+   * - C-5
+     - The chest input's column gates each clocked 96 flops and sat about 215 ps ahead of them, so the
+       enable from ``chest_tvalid`` missed setup at SS by 59 ps.
+     - medium
+     - Four gates a column, each for 24 flops.
+     - run 20 (no gate enable among the worst 100 setup paths after the hold stage)
+   * - C-6
+     - Register comparison with the RTL: 5,228 registers and 91 macro inputs unpaired, because synthesis
+       reshaped the unpacked arrays before mapping them, and removed flops that always hold 1.
+     - serious
+     - Arrays mapped to flops right after the frontend; the constant bit 0 of the slices' real levels is
+       no longer registered, with an assertion where it is formed.
+     - sign-off rtl on the new netlist; bench bit-exactness
+   * - CR-1
+     - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
+       read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.
+     - serious
+     - The ECO runs one corner a session: setup and slew at SS, hold at FF, hold at TT, setup at SS
+       again; a net that an earlier session changed is left out of the SPEF and keeps its estimate.
+     - run 19: the ECO's sessions on run 16's routed database read -89.9 ps setup and -35.5 ps hold at
+       SS, and -39.7 ps hold at FF, sign-off's own figures of run 17
+   * - CR-2
+     - A two-stage multiplier bank moves its uses into the next tone's slots, an R read after stage 24
+       outlives the context slot, and one more QR cycle breaks the lanes' spacing of 4 modulo 16.
+     - serious
+     - Re-pipelining only into stages that set operands up a cycle early, or with the schedule solved
+       again and written into the specification. Not yet needed: the worst paths are read after the
+       new tree first.
+     - schedule assertions, sustained workload run, model agreement, once a path is re-pipelined
+   * - CR-3
+     - ``m3[0] = bank_rb[0]`` varies by tone; synthesis drops branch 1's copy only by merging it with
+       branch 0's. Tying it to 1 changes the LLRs.
+     - medium
+     - Only bits that the model proves constant are removed, each with an assertion; merged registers are
+       left to the check.
+     - sign-off rtl; bench bit-exactness
+   * - CR-4
+     - A clock gate above its own subtree is clocked well ahead of its registers, so an enable from a
+       port (``chest_tvalid``) misses setup however well the registers are balanced.
+     - medium
+     - C-5; every other gate's enable is read after the tree.
+     - run 20 (no gate enable among the worst 100 setup paths after the hold stage)
+   * - CR-5
+     - Cutting about 12,000 hold buffers takes the routed utilization of the frozen outline from 46.0%
+       to about 45.2%.
+     - medium
+     - 46% is the sizing point of the outline fixed at RTL freeze; nothing is added to restore it, the
+       floorplan check keeps its 47% upper bound, and the README states the routed figure.
+     - floorplan check on the closing run

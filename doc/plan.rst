@@ -428,6 +428,84 @@ functional constraints, so that shift paths are repaired for hold, and drop only
 ``scan_en`` is constant in functional operation, and its setup to every scan flop (about 500 ps through a
 tree of 16,000 loads) is timed against the 5 ns shift clock in the ``shift`` mode.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west pin. Its sinks are the 17,800 registers in the logic band, the 86 clock
+gates, and the eight macro clock pins at the top of the four channels, 165 um above the band. Every
+budget of the block counts from the registers' mean arrival, so the tree is judged by how close the
+port registers and the macros come to that mean (the sign-off limit is 50 ps at every corner), and by
+the spread of all registers, which costs setup and hold on paths between leaves.
+
+The tree is built in four steps in the clock tree stage, all at SS:
+
+#. The builder makes an H-tree for the ungated registers and a second one for the clock gates,
+   each gate with a tree of its own below it. It chooses each net's clustering itself (30 sinks
+   within 50 um for the ungated registers, 10 to 30 within 50 um under the gates). Fixed settings
+   of 16 sinks within 30 um, and of 10 within 20 um with gates clustered in pairs, gave a wider
+   spread on run 16's placement (run 19). The buffers are BUFx4, BUFx8 and BUFx12 in LVT with a
+   BUFx12 root. Wires are estimated on M5, and the clock is routed on M4 to M7 without a
+   non-default rule.
+#. The builder balances gated and free branches only coarsely. It left the groups under the
+   gates up to 60 ps ahead of the mean, among them the LLR buffer's output registers. Each leaf
+   net whose registers come more than 20 ps ahead of the mean gets a string of BUFx2 ahead of its
+   driver (a clock buffer or a gate), one for each 18 ps that it lacks, in two rounds. Late leaves
+   are left as built: feeding them from the net above their parent loaded that net, and its other
+   leaves came 40 ps later still.
+#. The macros get branches of their own, built after the tree (below).
+#. Setup is repaired at SS. Hold is repaired in a later stage, one corner a session (below),
+   because with SS and FF loaded together ``csr_clk`` takes the slow latency up to its gate at FF
+   too, and the repair then inserts buffers for misses that do not exist.
+
+A clock gate sits at the root of its own subtree, so it is clocked ahead of its registers by the
+subtree's delay, and its enable has that much less of the period. The chest input once had one gate
+for each column of 96 flops, clocked about 215 ps ahead of them, and its enable, which comes from
+``chest_tvalid`` at the 500 ps port budget through six gates, missed setup at SS by 59 ps in run 17.
+Each column now has four gates of 24 flops, placed among their leaves. The rxv slot gates met with
+15 ps in run 17 and keep one gate for each slot; every gate's enable is read again after the tree.
+
+The hold stage loads one corner a session: the functional mode at FF, the shift mode at FF and
+at SS, and then the functional mode at SS, where setup is repaired again. Hold repair may use the
+HB delay cells (each placed beside its endpoint), which the platform's list of barred cells leaves
+out with every drive under 1.
+
+The macros' arrival is chosen from their own paths. In the whole sign-off run 17 their pins came
+148 ps after the registers' mean at SS (105 ps at FF), and the four path classes stood as below.
+Clocking the macros earlier by d moves each class by d, in the direction given.
+
+.. list-table:: SRAM paths in run 17, and at the registers' mean
+   :header-rows: 1
+
+   * - class
+     - run 17
+     - moves by
+     - at the mean
+   * - write data and address setup, SS
+     - +363 ps
+     - -d
+     - +215 ps
+   * - write data and address hold, FF
+     - -31 ps
+     - +d
+     - +74 ps
+   * - read data capture setup, SS
+     - +416 ps
+     - +d
+     - +564 ps
+   * - read data hold, FF
+     - +220 ps
+     - -d
+     - +115 ps
+
+At the registers' mean every class keeps over 70 ps, and 20 ps either side of it keeps every
+class above 50 ps, the hold that the macro's view asks at its inputs. The target is therefore
+the mean, within 20 ps. Each pair of macros that face each other across a channel shares a
+branch: a BUFx12f feed at the channel's foot drives the 165 um up the channel to a BUFx12f beside
+the two pins, which keeps their slew under 60 ps. The feed is tapped from the ungated net of the
+tree whose arrival lands the pins on the mean. The stage measures the branch's own delay on the
+nearest net, tries the four nets that should fit best, and keeps the nearest to the mean. On run
+16's placement that put the pins 11 ps ahead to 8 ps behind the mean (run 19).
+
 Floorplan
 ---------
 
@@ -476,9 +554,7 @@ draw units away from the band. In a trial without the strip blockages, the QR en
 strip and its square-root unit ended 150 um above the rest of the engine (run 05 in the run records). The whole
 netlist is therefore placed in the band, at about 45% of its area.
 
-The clock enters at the west edge and is built as one tree. The macros' clock pins lie 165 um up the
-channels, too far for a leaf to meet the 60 ps clock-pin slew, so one clock buffer at the top of each
-channel drives its two facing pins, and its latency enters the SRAM read and hold budgets.
+The clock enters at the west edge and is built as one tree, described under the clock tree below.
 
 Power grid
 ----------

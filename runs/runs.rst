@@ -175,3 +175,12 @@ Runs
      - 0 at the ECO's global route (0.67%)
      - not routed in detail
      - +0.9% cell area in repair; 6,360 cells added
+   * - 19
+     - working tree on ``6434494`` (trial scripts)
+     - clock tree trials on run 16's scanned placement at SS, estimated wires: builder settings, leaf balancing, macro branches; shift-mode hold repair at FF on run 16's tree database
+     - not timed for setup
+     -
+     - shift at FF: -38.0 before, +10.0 after repair (211 buffers, 85 endpoints)
+     - not routed
+     - not routed
+     - registers 468 to 575 ps (mean 491.7) after balancing, 710 delay buffers; macros 480 to 499 ps

@@ -15,11 +15,16 @@ NUMBER = r"-?\d+\.\d+"
 ROW = re.compile(rf"^\s*((?:{NUMBER}|\d+)(?:\s+(?:{NUMBER}|\d+))*)\s+([\^v])\s+(\S+)")
 
 
-def parse(text):
+def parse(text, group):
     paths = []
     for block in text.split("Startpoint: ")[1:]:
         start = block.split()[0]
         end = re.search(r"Endpoint: (\S+)", block).group(1)
+        path_group = re.search(r"Path Group: (.+)", block)
+        if not path_group:
+            raise ValueError(f"no path group on the path to {end}")
+        if path_group.group(1).strip() != group or "(input port" in block.split("Endpoint:")[0]:
+            continue
         slack = re.search(rf"({NUMBER})\s+slack", block)
         if not slack:
             raise ValueError(f"no slack in the path to {end}")
@@ -31,9 +36,12 @@ def parse(text):
         launch_lines = sections[0].splitlines()
         capture_lines = sections[1].splitlines()
 
+        if not re.search(r"Endpoint: \S+\s+\(rising edge-triggered flip-flop", block):
+            continue
+        launch_pin = start + "/CLK"
+        capture_pin = end + "/CLK"
         cell = wire = 0.0
         launch = None
-        in_data = False
         for line in launch_lines:
             match = ROW.match(line)
             if not match:
@@ -41,10 +49,9 @@ def parse(text):
             values = match.group(1).split()
             pin = match.group(3)
             delay, time = float(values[-2]), float(values[-1])
-            if not in_data:
-                if pin.endswith("/CLK") or pin.endswith("/clk"):
+            if launch is None:
+                if pin == launch_pin:
                     launch = time
-                    in_data = True
                 continue
             if len(values) >= 5:
                 cell += delay
@@ -53,7 +60,7 @@ def parse(text):
         capture = None
         for line in capture_lines:
             match = ROW.match(line)
-            if match and (match.group(3).endswith("/CLK") or match.group(3).endswith("/clk")):
+            if match and match.group(3) == capture_pin:
                 capture = float(match.group(1).split()[-1]) - capture_edge
                 break
         if launch is None or capture is None:
@@ -68,9 +75,10 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--period", type=float, default=1.0, help="clock period in the report's unit")
     parser.add_argument("--logic", type=float, default=0.7, help="share of the period that makes a path long in logic")
+    parser.add_argument("--group", default="clk", help="path group read; paths from ports are left out")
     args = parser.parse_args()
 
-    paths = parse(open(args.report).read())
+    paths = parse(open(args.report).read(), args.group)
     if not paths:
         sys.exit("FAIL: no path in the report")
     print(f"{'slack':>8} {'cells':>7} {'wires':>7} {'skew':>7}  class  endpoint")

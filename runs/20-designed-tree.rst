@@ -1,0 +1,135 @@
+Run 20: the new netlist through the designed tree and the hold stage
+=====================================================================
+
+``make hold THREADS=8`` and then ``make route THREADS=10`` in the main checkout, from synthesis, with
+the scripts of ``951a2eb`` to ``a7436da``: the register comparison's synthesis (arrays mapped to flops
+first, bit 0 of the sliced real levels no longer registered), four clock gates a chest column, the
+fanout limit of 32, the 50 ps placement margin, the clock gates' test enables on the scan enable
+tree, the designed tree, and the hold stage one corner a session with the HB delay cells free.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 16 (``6b853ea``)
+     - run 20
+   * - synthesis
+     - 149,836 cells, 875 s
+     - 149,779 cells (45,641 um2), 1,055 s
+   * - placement, SS, ideal clocks
+     - -3.5 ps (TNS -25.4 ps), 46,556 um2
+     - -14.8 ps (TNS -49.5 ps), 46,613 um2; 1,816 s
+   * - clock tree stage, SS
+     - -90.3 ps (TNS -21.4 ns)
+     - -79.3 ps (TNS -17.4 ns); 748 s
+   * - hold buffers
+     - 15,211 (two-corner session, stopped at -204 ps by RSZ-0064)
+     - 7,797, functional at FF: -66.3 to +8.7 ps
+   * - setup at SS after hold repair
+     - -90.3 ps (no later repair)
+     - -309.3 ps after the FF session, -71.6 ps (TNS -7.1 ns) after repair at SS
+   * - area after the tree and hold
+     - 49,801 um2, 46.0% of the core
+     - 49,619 um2, 46% of the core
+
+Placement repair stopped at its bound of 500 iterations with -13.5 ps in its own reading, against the
+50 ps margin it was given: the margin spread the repair over all 1,425 endpoints within it, and the
+worst one moved little after iteration 300. That is a stop, not a closure.
+
+Tree
+----
+
+.. code-block:: text
+
+   Balancing: 710 delay buffers; registers' mean 460.9 ps
+   SRAM channel 0: fed from clknet_3_3_0_clk_regs, pins at 471.1 ps against the registers' mean of 461.8 ps
+   SRAM channel 1: fed from delaynet_22_clk, pins at 483.0 ps against the registers' mean of 461.8 ps
+   SRAM channel 2: fed from clknet_3_4_0_clk_regs, pins at 469.4 ps against the registers' mean of 461.8 ps
+   SRAM channel 3: fed from clknet_leaf_8_clk, pins at 456.9 ps against the registers' mean of 461.8 ps
+
+``scripts/clock_report.tcl`` on the hold stage's database, estimated wires, with the functional
+constraints:
+
+.. code-block:: text
+
+   clk      SS    all registers    17771 pins,  531.0 to  616.8 ps, mean  553.5, skew  85.8
+   clk      SS    port registers    892 pins,  534.3 to  582.4 ps, mean  549.6, skew  48.1
+   clk      SS    SRAM clock pins     8 pins,  548.4 to  571.0 ps, mean  560.3, skew  22.7
+   clk      FF    all registers    17771 pins,  311.3 to  382.5 ps, mean  332.3, skew  71.2
+   clk      FF    port registers    892 pins,  314.2 to  353.9 ps, mean  326.0, skew  39.7
+   clk      FF    SRAM clock pins     8 pins,  347.7 to  356.0 ps, mean  353.2, skew   8.3
+
+.. list-table:: Clock figures at SS, before and after
+   :header-rows: 1
+
+   * - figure
+     - run 17 (routed, extracted)
+     - run 20 (hold stage, estimated)
+   * - register spread
+     - 122.4 ps
+     - 85.8 ps
+   * - port registers from the mean
+     - -54.9 to +34.9 ps
+     - -19.2 to +28.9 ps
+   * - SRAM pins from the mean
+     - +124.6 to +175.0 ps
+     - -5.1 to +17.5 ps (FF: +15.4 to +23.7 ps)
+
+The macros' channel 1 came 21 ps after the mean at SS in the stage's own reading (without the
+port's driving cell), one over the 20 ps aimed at, and the SRAM pins came up to 23.7 ps after the mean
+at FF. The routed figures are still to be read.
+
+The balancing measured the arrivals without the functional constraints, so with an ideal edge at the
+``clk`` port. With the port's BUFx2 driving cell, the first buffer of the ungated tree takes 66 ps and
+that of the gates' tree 41 ps, so the gated groups came out about 25 ps ahead of where the balancing
+put them. The worst setup paths below show it. Reading the constraints before balancing is the fix,
+for the next run of the stage.
+
+Hold
+----
+
+.. code-block:: text
+
+   before, func at FF: setup 153.4 ps (TNS 0.0 ps), hold -66.3 ps (TNS -55056.5 ps), 170883 cells
+   [INFO RSZ-0046] Found 8722 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7801 hold buffers.
+   after, func at FF: setup 153.4 ps (TNS 0.0 ps), hold 8.7 ps (TNS 0.0 ps), 178684 cells
+   before, shift at FF: setup 541.5 ps (TNS 0.0 ps), hold 10.1 ps (TNS 0.0 ps), 178684 cells
+   before, shift at SS: setup 186.3 ps (TNS 0.0 ps), hold 25.9 ps (TNS 0.0 ps), 178684 cells
+   before, func at SS: setup -309.3 ps (TNS -19481.1 ps), hold 9.4 ps (TNS 0.0 ps), 178684 cells
+   [INFO RSZ-0051] Resized 2386 instances: 62 up, 0 up match, 0 down, 2324 VT
+   after, func at SS: setup -71.6 ps (TNS -7085.3 ps), hold -14.2 ps (TNS -24.0 ps), 178737 cells
+
+With the delay cells each repair took one cell (7,801 repairs, 7,801 cells). By what each hold cell
+drives, followed through other hold cells: 5,502 scan links, 2,291 functional inputs, 4 port paths and
+no SRAM input. The SRAM inputs need none now that the macros are clocked at the mean. The scan links
+are the bulk: a link joins neighbours in a strip that hang on different leaves, and ordering the links
+after the tree is the next cut.
+
+The FF session cannot see setup at SS, and its delay cells cost 230 ps there on some paths; the SS
+session won most of it back with threshold-voltage swaps, and left hold at SS 14.2 ps short on a few
+endpoints, for the ECO.
+
+Worst paths
+-----------
+
+The worst 100 setup endpoints of ``clk`` at SS after the hold stage, split by
+``scripts/path_split.py`` (cells include each flop's clock-to-output, skew is launch minus capture):
+
+.. code-block:: text
+
+      slack   cells   wires    skew  class  endpoint
+   -71.6100 913.3900 28.5400 83.1300  logic  u_detector.gen_branch[1].u_branch.u_distance.q[6]$_SDFF_PP1_
+   -47.7000 945.4100 36.7200 61.5500  logic  u_detector.gen_branch[1].u_branch.wide_sum[1][31]$_DFF_P_
+   -40.6200 919.1300 34.5900 73.6100  logic  u_qr.g_lane[1].u_project.dot_re_re_low[18]$_DFFE_PP_
+   -37.2800 922.9300 11.4900 61.1700  logic  u_detector.gen_branch[0].u_branch.u_scaled.q[29]$_DFF_P_
+   paths: logic 93
+
+Every one of them is long in logic: the cells alone take 880 to 950 ps of the 1,000 ps period, and the
+wires under 60 ps. Each also loses 55 to 90 ps to skew, because it launches from a late leaf of the
+ungated tree and is captured under a gate that the balancing put early (see Tree). With the skew
+balanced they would stand at +0 to +40 ps. The branch's distance and energy registers, the scaled
+LLR parts and the QR projection lanes lead; none of the paths goes through a clock gate enable.
