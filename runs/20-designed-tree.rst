@@ -133,3 +133,16 @@ wires under 60 ps. Each also loses 55 to 90 ps to skew, because it launches from
 ungated tree and is captured under a gate that the balancing put early (see Tree). With the skew
 balanced they would stand at +0 to +40 ps. The branch's distance and energy registers, the scaled
 LLR parts and the QR projection lanes lead; none of the paths goes through a clock gate enable.
+
+Register comparison
+-------------------
+
+``signoff run --only rtl`` on a synthesis of the same RTL (149,779 cells and 45,641.3 um2, as run
+20's), three times at 37 to 41 minutes and about 7 GB: every item passes. 18,111 of 18,168 registers
+are proved and 57 (in ``u_detector.u_rotate.half_sum``) rest on 64 x 20,000 random cycles without a
+difference; 424 of 424 SRAM inputs, 338 of 338 outputs and 18,069 clock and reset pins match. In run
+17, 5,228 registers and 91 SRAM inputs differed. The check notes 90 RTL registers without a partner,
+which synthesis drops because nothing reads them (bit 0 of ``w2_re`` and ``w2_im``, which the slicer
+never reads, and product bits in the QR engine); they are left in the RTL. With a slicer changed to
+give an even level, the bench stops on the new assertion. The routed layout has not been through the
+check.
