@@ -1,7 +1,9 @@
 # banian_msd: synthesis in ORFS, then the team's own stages through placement
 
 BUILD_DIR ?= build/banian_msd
-THREADS ?= 8
+# One thread count for every stage, so that a stage repeats exactly; routing at 10 threads needs
+# about 36 GB of the machine's 47.
+THREADS ?= 10
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3

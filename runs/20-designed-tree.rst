@@ -82,11 +82,9 @@ The macros' channel 1 came 21 ps after the mean at SS in the stage's own reading
 port's driving cell), one over the 20 ps aimed at, and the SRAM pins came up to 23.7 ps after the mean
 at FF. The routed figures are still to be read.
 
-The balancing measured the arrivals without the functional constraints, so with an ideal edge at the
-``clk`` port. With the port's BUFx2 driving cell, the first buffer of the ungated tree takes 66 ps and
-that of the gates' tree 41 ps, so the gated groups came out about 25 ps ahead of where the balancing
-put them. The worst setup paths below show it. Reading the constraints before balancing is the fix,
-for the next run of the stage.
+The balancing measured the arrivals without the functional constraints, with an ideal edge at the
+``clk`` port. Run 21 measured them with the constraints and gave the same spread (see its record), so
+that was not what set the worst paths' skew.
 
 Hold
 ----
@@ -129,20 +127,12 @@ The worst 100 setup endpoints of ``clk`` at SS after the hold stage, split by
    paths: logic 93
 
 Every one of them is long in logic: the cells alone take 880 to 950 ps of the 1,000 ps period, and the
-wires under 60 ps. Each also loses 55 to 90 ps to skew, because it launches from a late leaf of the
-ungated tree and is captured under a gate that the balancing put early (see Tree). With the skew
-balanced they would stand at +0 to +40 ps. The branch's distance and energy registers, the scaled
-LLR parts and the QR projection lanes lead; none of the paths goes through a clock gate enable.
-
-Register comparison
--------------------
-
-``signoff run --only rtl`` on a synthesis of the same RTL (149,779 cells and 45,641.3 um2, as run
-20's), three times at 37 to 41 minutes and about 7 GB: every item passes. 18,111 of 18,168 registers
-are proved and 57 (in ``u_detector.u_rotate.half_sum``) rest on 64 x 20,000 random cycles without a
-difference; 424 of 424 SRAM inputs, 338 of 338 outputs and 18,069 clock and reset pins match. In run
-17, 5,228 registers and 91 SRAM inputs differed. The check notes 90 RTL registers without a partner,
-which synthesis drops because nothing reads them (bit 0 of ``w2_re`` and ``w2_im``, which the slicer
-never reads, and product bits in the QR engine); they are left in the RTL. With a slicer changed to
-give an even level, the bench stops on the new assertion. The routed layout has not been through the
-check.
+wires under 60 ps. Each also loses 55 to 90 ps between launch and capture clock. For the worst, the
+launch flop's clock arrives at 590.2 ps (late, derated by 1.05) and the capture flop's at 507.2 ps
+(early, derated by 0.95), and the pessimism removed for their common path is 17.4 ps. Taken midway,
+the two arrivals lie 9 ps after and 19 ps before the registers' mean, 28 ps apart; the other 55 ps are
+the 5% derates on the 550 ps of clock path that the two do not share. The ungated registers and the
+clock gates hang on separate trees from the root, so a path from an ungated register into a gated group
+shares almost none of its clock path. The branch's distance and energy registers, the scaled LLR parts
+and the QR projection lanes lead. No clock gate enable is among the 100, although the rxv slot gates'
+enables led the clock tree stage's repair at -194.3 ps before it resized them.

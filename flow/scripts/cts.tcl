@@ -43,8 +43,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 detailed_placement
 
 # arrivals
-# Clock nets get wire parasitics only once the clock is propagated.
-source /opt/signoff/sdc.tcl
+# They are read with the functional constraints. Their driving cell at the clk port slows the first
+# buffer of the ungated tree more than that of the gates' tree (66 against 41 ps in run 20), and
+# measured without it the balancing left the gated groups about 25 ps early. The macros' clock pins
+# are still off the tree, so the constraints' own checks wait until they are connected. Clock nets
+# get wire parasitics only once the clock is propagated.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -66,12 +71,15 @@ proc register_mean {} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Registers' arrivals by the net that clocks them
+# Registers' arrivals by the net that clocks them. csr_clk's registers count too: their clock is
+# clk's, through the CSR gate, and run 21 left them 46 ps early when only clk's were balanced.
 proc leaf_arrivals {} {
   set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict lappend leaves $net [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict lappend leaves $net [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
   }
   return $leaves
 }
