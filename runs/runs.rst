@@ -184,3 +184,21 @@ Runs
      - not routed
      - not routed
      - registers 468 to 575 ps (mean 491.7) after balancing, 710 delay buffers; macros 480 to 499 ps
+   * - 20
+     - ``a7436da`` (RTL ``a7436da``)
+     - synthesis to the hold stage on 8 threads, designed tree, hold one corner a session; routing on 10 threads stopped after its first iteration (43,775 violations)
+     - -14.8 placed (ideal clocks); -79.3 after the tree; -71.6 after the hold stage (estimated)
+     - -7.1 after the hold stage
+     - -66.3 before repair, +8.7 after (func at FF); shift met at FF and SS; -14.2 at SS after setup repair
+     - 0 at global route (11.3%)
+     - not routed in detail
+     - 46,613 placed; 49,619 after the hold stage, 46% of the core; 7,797 hold cells
+   * - 21
+     - ``6575480``
+     - clock tree and hold stages again on run 20's placement, 10 threads, balancing read with the functional constraints
+     - -76.7 after the tree; -73.0 after the hold stage (estimated)
+     - -8.4 after the hold stage
+     - see its record
+     - not routed
+     - not routed
+     - see its record

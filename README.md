@@ -36,11 +36,14 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
 - the chest input has four clock gates a column (`d3b05ce`), for the enable that missed by 59 ps;
 - the ECO runs one corner a session, and `make signoff` now judges the ECO's layout (`LAYOUT=eco`).
 
-Run 20 rebuilt the layout with all of this, from synthesis. Its setup at SS after the hold stage is
--71.6 ps (estimated): the worst 100 paths are long in logic (880 to 950 ps of cells) and lose 55 to
-90 ps to skew between late ungated leaves and gated groups that the balancing, measured without the
-port's driving cell, put about 25 ps early. Its routing had not ended when this was written; the ECO
-and the whole run are next. The picture above is run 16's routed layout, which run 17 judged.
+Run 20 rebuilt the layout with all of this, from synthesis, and run 21 rebuilt its tree and hold
+stages with the balancing read under the functional constraints. Setup at SS after the hold stage is
+-73.0 ps (estimated): the worst 100 paths are long in logic (880 to 950 ps of cells) and lose 55 to
+90 ps between launch and capture clock, of which about 55 ps are the 5% derates on clock paths that
+part at the root (the ungated registers and the clock gates hang on separate trees). Run 20's routing
+was stopped after its first iteration (43,775 violations after 64 minutes, as run 16's), since it
+could not end in the session; routing, the ECO and the whole run are next. The picture above is run
+16's routed layout, which run 17 judged.
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
@@ -90,10 +93,11 @@ utilization bad cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
 - slack, electrical and clocks: run 17's misses stand until a whole run judges the rebuilt layout
-  (run 20). Its setup at SS after the hold stage is -71.6 ps, estimated; the worst paths are long in
-  logic and lose 55 to 90 ps to skew, so the tree's balancing must read the port's driving cell
-  before the next rebuild, and the ECO must take what is left;
-- run 20's routing, its ECO (one corner a session now; its sessions read sign-off's own figures on
+  (runs 20 and 21). Its setup at SS after the hold stage is -73.0 ps, estimated; the worst paths are
+  long in logic and lose about 55 ps to the derates on clock paths that part at the root. Feeding the
+  clock gates from low in the ungated tree, or re-pipelining those paths, is not done; the ECO must
+  take what is left;
+- routing of the rebuilt layout, its ECO (one corner a session now; its sessions read sign-off's own figures on
   run 16's database, run 19) and the whole run have not been done together yet. The ECO's
   legalisation and detailed route have not run on a layout of the new flow;
 - 5,502 of the 7,797 hold cells sit on scan links, because the chains are stitched by location before
