@@ -21,20 +21,21 @@ export DONT_USE_CELLS
 VERILOG_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 orfs_results := $(BUILD_DIR)/results/asap7/banian_msd/base
-orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# ORFS builds 1_2_yosys.v and 1_2_yosys.sdc with one rule that names both. A parallel make runs such
+# a rule once for each target, which started two syntheses writing the same files, so ORFS runs serially.
+orfs := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 timed = /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(BUILD_DIR)/logs/runtime.txt
 stage = $(call timed,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/scripts/$(1).tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-final check-floorplan-bad \
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-final check-floorplan-bad \
   check-floorplan-util-bad pin-order FORCE
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
-ci-flow: place check-floorplan
 
 # stage stamps
 # A stamp holds the hashes of its stage's inputs and is rewritten only when they change, so a
@@ -77,10 +78,12 @@ pin-order:
 	$(PYTHON) flow/scripts/pin_order.py flow/pin_order.csv
 
 # floorplan targets
-# Scan is stitched in a later stage, so its chains are expected to be missing until then.
+# Scan is stitched in a later stage, so its chains are expected to be missing until then. CI points
+# PLACED_DB at its own placement.
 FLOORPLAN_EXPECT ?= scan_chains
-check-floorplan: $(BUILD_DIR)/place.odb
-	ODB=$(BUILD_DIR)/place.odb ORDER=flow/pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
+PLACED_DB ?= $(BUILD_DIR)/place.odb
+check-floorplan: $(PLACED_DB)
+	ODB=$(PLACED_DB) ORDER=flow/pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # On the routed design the scan chains must be there.
@@ -89,8 +92,8 @@ check-floorplan-final: $(BUILD_DIR)/$(LAYOUT).odb
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a pin order with two pins swapped.
-check-floorplan-bad: $(BUILD_DIR)/place.odb
-	! ODB=$(BUILD_DIR)/place.odb ORDER=tests/cases/bad_pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
+check-floorplan-bad: $(PLACED_DB)
+	! ODB=$(PLACED_DB) ORDER=tests/cases/bad_pin_order.csv EXPECT='$(FLOORPLAN_EXPECT)' \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep '^FAIL pin_order' $(BUILD_DIR)/reports/check_floorplan_bad.txt
 

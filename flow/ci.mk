@@ -3,13 +3,30 @@
 SIGNOFF_CONFIG := signoff/banian_msd.toml
 SYSTEM_PYTHON ?= /usr/bin/python3
 
-.PHONY: ci model-test signoff-function signoff-early signoff signoff-record check-vt
+.PHONY: ci ci-flow global-place model-test signoff-function signoff-early signoff signoff-record check-vt
 
-# The function checks run beside synthesis and placement, which leave most cores idle, and the checks
-# on the placed database follow.
+# CI
+# One make runs every part, so the checks on the placed database start as soon as CI's placement
+# ends, beside the grid stage. Synthesis and the grid stage each hold a core while the rest runs
+# beside them, so CI gives the others one thread fewer.
+ci_threads := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
+ci_flow := pdn check-floorplan check-floorplan-bad signoff-early PLACED_DB=$(BUILD_DIR)/global_place.odb
 ci:
-	$(MAKE) --no-print-directory -j 3 model-test four-state four-state-bad signoff-function place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad signoff-early
+	$(MAKE) --no-print-directory -j 5 signoff-function model-test four-state four-state-bad $(ci_flow) \
+	  THREADS=$(ci_threads)
+
+# the flow through global placement, the floorplan check and its bad case, and the early run
+ci-flow:
+	$(MAKE) --no-print-directory -j 4 $(ci_flow)
+
+# CI's placement
+# It places the floorplan's database, beside the grid stage, and stops after global placement and
+# legalization, where place.tcl goes on to repair and detailed placement.
+stamp_global_place := flow/scripts/global_place.tcl flow/scripts/settings.tcl constraints/func.sdc
+settings_global_place = $(settings_place)
+global-place: $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/stamps/global_place.sha256
+	$(call stage,global_place)
 
 # reference model
 model-test:
@@ -20,8 +37,8 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 # constraints and taps on the placed database
-signoff-early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(THREADS) --out build/signoff/early
+signoff-early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
 
 # every stage to GDS, the ECO and the views, then the command and the project's own checks on the layout
 # The command runs in the background with its own job count, since routing has ended and the cores are
