@@ -104,6 +104,8 @@ What is left
 ------------
 
 CI now takes about 21 minutes on 6 threads against the 20 aimed at. Synthesis is 813 to 853 s of it on
-one core (ABC alone about 650 s), then the floorplan, CI's placement and the early run in turn. None of
-the runs here used the default of 8 threads. CI's placement is not the flow's, so its figures (HPWL,
+one core (ABC alone about 650 s), then the floorplan, CI's placement and the early run in turn. The
+default thread count is now 10: ``make ci`` on a clean clone of ``53cf0d0`` with an empty build folder
+and an empty home took 1,331 s at that count and passed every check, with a sign-off rtl run of 4 jobs
+beside it. CI's placement is not the flow's, so its figures (HPWL,
 cell area) say nothing about ``place.odb``, which only ``make place`` and ``make signoff`` build.

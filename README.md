@@ -107,7 +107,8 @@ Open, each in `signoff/pending` and `runs/`:
 - `make signoff` from an empty build folder takes about 9 hours: runs 16 and 17 took 76 minutes to
   the clock tree, 3 h 31 min of routing (39 GB), about 15 minutes of views and 3 h 45 min of the whole
   run. Run 20 took 87 minutes from synthesis to the end of the hold stage on 8 threads;
-- CI takes about 21 minutes on 6 threads, against the 20 aimed at. Synthesis alone takes 14 of them on
+- CI takes about 22 minutes (1,331 s at the default of 10 threads on a clean clone of `53cf0d0`,
+  with another job beside it), against the 20 aimed at. Synthesis alone takes 14 of them on
   one core, and CI's placement and the early run on it about 7 more.
 
 The block is flat, so no flat timing across levels is needed.
@@ -120,7 +121,7 @@ the flow through global placement, then the floorplan check (and its check on a 
 `signoff run --early` on the placed database. CI's placement (`make global-place`) is the placement
 stage's session up to global placement, without its timing-driven mode and then legalized. It places
 the floorplan's database beside the power grid stage, whose supply checks must pass as well.
-`make ci-flow` runs the flow's part alone. CI takes about 21 minutes on 6 threads, most of it
+`make ci-flow` runs the flow's part alone. CI takes about 22 minutes on 10 threads, most of it
 synthesis (see the CI run time record in `runs/`).
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views, then runs the
