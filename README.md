@@ -20,10 +20,10 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
 
 - the register comparison: synthesis maps the unpacked arrays to flip-flops right after the
   frontend, and bit 0 of the sliced real levels, always 1, is no longer registered (`a7436da`). The
-  rtl group passes on a synthesis of this RTL, cell for cell run 20's (149,779 cells, 45,641.3 um2):
-  every item, with 18,111 of 18,168 registers proved, 57 compared on 64 x 20,000 random cycles
-  without a difference, and 424 of 424 SRAM inputs. Its pending row is gone; the routed layout has not
-  been through it;
+  rtl group passes on run 20's own synthesis (`signoff run -D layout=synth --only rtl`, 7 of 7 items,
+  1,960 s): 18,111 of 18,168 registers proved, 57 compared on 64 x 20,000 random cycles without a
+  difference, and 424 of 424 SRAM inputs. Its pending row is gone; the routed layout has not been
+  through it;
 - the clock tree is designed (`951a2eb`): early leaves are delayed to the registers' mean, and each
   channel's SRAMs hang on a branch tapped where their pins land on it. At run 20's hold stage, with
   estimated wires at SS, the registers spread over 85.8 ps (run 17: 122.4 routed), the port registers
@@ -75,7 +75,7 @@ the clock tree and hold repair for 46%. Run 20 stands at 46% after its hold stag
 | power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
 | slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) | signoff electrical, run 17 |
 | clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 20, estimated after the hold stage: ports 19 ps before to 29 ps after the mean at SS, 18 before to 22 after at FF | signoff clocks, run 17; `scripts/clock_report.tcl`, run 20 |
-| register comparison with the RTL | proved | passes on the synthesis of run 20's RTL: 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on `synth.odb`, `a7436da` |
+| register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
 the testbench with bit-exact LLRs, throughput and latency; coverage and mutants (the six survivors
