@@ -136,3 +136,17 @@ clock gates hang on separate trees from the root, so a path from an ungated regi
 shares almost none of its clock path. The branch's distance and energy registers, the scaled LLR parts
 and the QR projection lanes lead. No clock gate enable is among the 100, although the rxv slot gates'
 enables led the clock tree stage's repair at -194.3 ps before it resized them.
+
+Register comparison
+-------------------
+
+``signoff run signoff/banian_msd.toml -D layout=synth --only rtl -j 4`` on run 20's own synthesis
+(``synth.odb``): ``PASS rtl 7 of 7 items passed, 1960 s``. 18,111 of 18,168 registers are proved and
+57 (in ``u_detector.u_rotate.half_sum``) rest on 64 x 20,000 random cycles without a difference;
+424 of 424 SRAM inputs, 338 of 338 outputs and 18,069 clock and reset pins match. In run 17, 5,228
+registers and 91 SRAM inputs differed. A separate synthesis of the same RTL, cell for cell the same
+(149,779 cells and 45,641.3 um2), had passed three times at 37 to 41 minutes and about 7 GB. The check
+notes 90 RTL registers without a partner, which synthesis drops because nothing reads them (bit 0 of
+``w2_re`` and ``w2_im``, which the slicer never reads, and product bits in the QR engine); they are
+left in the RTL. With a slicer changed to give an even level, the bench stops on the new assertion.
+The routed layout has not been through the check.
