@@ -437,7 +437,7 @@ budget of the block counts from the registers' mean arrival, so the tree is judg
 port registers and the macros come to that mean (the sign-off limit is 50 ps at every corner), and by
 the spread of all registers, which costs setup and hold on paths between leaves.
 
-The tree is built in four steps in the clock tree stage, all at SS:
+The tree is built in five steps in the clock tree stage, all at SS:
 
 #. The builder makes an H-tree for the ungated registers and a second one for the clock gates,
    each gate with a tree of its own below it. It chooses each net's clustering itself (30 sinks
@@ -446,6 +446,17 @@ The tree is built in four steps in the clock tree stage, all at SS:
    spread on run 16's placement (run 19). The buffers are BUFx4, BUFx8 and BUFx12 in LVT with a
    BUFx12 root. Wires are estimated on M5, and the clock is routed on M4 to M7 without a
    non-default rule.
+#. The gates are moved onto the registers' tree. With two trees that part at the root, a path
+   from an ungated register into a gated group shares almost none of its clock path, and the 5%
+   derates on the 550 ps that it does not share cost it about 55 ps (run 20). Each gate is tapped
+   from the registers' tree net near it that arrives at least 50 ps ahead of the gate's own
+   arrival. Every tree net so chosen gets a single BUFx8 feed for all of its gates, because each
+   extra load on a tree net also delays the registers below it: with a feed for every gate, one
+   net took 28 loads and its registers came about 40 ps later (run 23). Strings of BUFx2, about
+   18 ps each, bring each gate back to its own arrival, in five rounds that trim or extend them
+   and move a gate that is late with an empty string to an earlier net. The gates' own tree is
+   then removed. On run 21's placement, with the scan flops also free to resize, the worst
+   register-to-register path after the hold stage went from -73.0 to -28.9 ps at SS (run 23).
 #. The builder balances gated and free branches only coarsely. It left the groups under the
    gates up to 60 ps ahead of the mean, among them the LLR buffer's output registers. Each leaf
    net whose registers come more than 20 ps ahead of the mean gets a string of BUFx2 ahead of its
@@ -467,7 +478,9 @@ Each column now has four gates of 24 flops, placed among their leaves. The rxv s
 The hold stage loads one corner a session: the functional mode at FF, the shift mode at FF and
 at SS, and then the functional mode at SS, where setup is repaired again. Hold repair may use the
 HB delay cells (each placed beside its endpoint), which the platform's list of barred cells leaves
-out with every drive under 1.
+out with every drive under 1. From the tree stage on, repair may also size the scan flops and swap
+their threshold voltage. They are barred in synthesis only so that it does not use them, and run 21
+kept 17,656 of its 17,870 flops as SDFHx1 in LVT, with about 70 ps from clock to output at SS.
 
 The macros' arrival is chosen from their own paths. In the whole sign-off run 17 their pins came
 148 ps after the registers' mean at SS (105 ps at FF), and the four path classes stood as below.
@@ -503,8 +516,11 @@ the mean, within 20 ps. Each pair of macros that face each other across a channe
 branch: a BUFx12f feed at the channel's foot drives the 165 um up the channel to a BUFx12f beside
 the two pins, which keeps their slew under 60 ps. The feed is tapped from the ungated net of the
 tree whose arrival lands the pins on the mean. The stage measures the branch's own delay on the
-nearest net, tries the four nets that should fit best, and keeps the nearest to the mean. On run
-16's placement that put the pins 11 ps ahead to 8 ps behind the mean (run 19).
+nearest net, tries the four nets within 160 um that should fit best, and keeps the nearest to the
+mean. A net that lands the pins early gets BUFx2 ahead of the feed, one for each 18 ps, and each of
+them counts 3 ps against its net in the ranking. On run 16's placement the nets alone put the pins
+11 ps ahead to 8 ps behind the mean (run 19). Once the gates' tree was gone, the nets alone left one
+channel 44 ps late, and the strings were added (run 23).
 
 Floorplan
 ---------

@@ -202,3 +202,12 @@ Runs
      - not routed
      - not routed
      - see its record
+   * - 23
+     - working tree on ``0a91e01`` (trial scripts)
+     - clock tree and hold stages on run 21's scanned placement, 4 threads: clock gates moved onto the registers' tree, scan flops free to resize
+     - -59.5 after the tree; -49.1 after the hold stage in its own reading, -28.9 register to register read with the clock wires (run 21: -73.0); chest gate enables -42.6
+     - -5.0 after the hold stage
+     - -64.6 before repair, +8.3 after (func at FF); +0.7 at SS after setup repair
+     - not routed
+     - not routed
+     - 178,316 cells after the hold stage

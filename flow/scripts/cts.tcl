@@ -13,6 +13,12 @@ read_db $build/scan.odb
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# scan flops
+# The scan flops are barred only to keep synthesis from using them. Once the chains are in, repair
+# may size them and swap their threshold voltage: run 21 left 17,656 of 17,870 as SDFHx1 in LVT,
+# which launch the worst paths at about 70 ps clock to output through a buffer.
+unset_dont_use [get_lib_cells */SDFH*]
+
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7 at
 # about 19, so its insertion delay came out far too long.
 set_wire_rc -clock -layer M5
@@ -92,13 +98,273 @@ proc driver_of {net} {
   return [$driver getInst]
 }
 
+# Taps: nets of the ungated tree, driven by a clock buffer, with their arrival at the driver.
+# A net behind a clock gate stops with its gate, so it can't clock a macro.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc tree_taps {{skip {}}} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $skip $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set arrival [latency [[$driver getInst] getName]/Y]
+    if {$arrival ne ""} {
+      lappend taps [list $net $x $y $arrival]
+    }
+  }
+  return $taps
+}
+
+# clock gates on the register tree
+# The builder gives the clock gates a tree of their own, which parts from the registers' tree at
+# the root. A path from an ungated register into a gated group then shares almost none of its
+# clock path, and the 5% derates on the rest cost it about 55 ps (run 20). Each gate is moved to
+# the registers' tree net near it that arrives at least 50 ps ahead of the gate. Every tree net so
+# chosen gets one feed buffer for all of its gates, since each extra load slows the registers
+# below that net as well, and strings of BUFx2 buffers, about 18 ps each, bring each gate back to
+# its own arrival.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gate_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gates {}
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![ungated $net]} {
+    continue
+  }
+  set arrival [latency [$inst getName]/CLK]
+  if {$arrival eq ""} {
+    continue
+  }
+  lappend gates [list $inst $arrival]
+  while {![llength [$net getBTerms]]} {
+    dict set gate_nets $net 1
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+}
+
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  return $nearest
+}
+
+# a string of delay buffers from a net to a pin, listed from the source
+proc delay_string {source pin count x y} {
+  global block delay_master gate_delays
+  set string {}
+  for {set k 0} {$k < $count} {incr k} {
+    set delay_net [odb::dbNet_create $block gate_delay_net_$gate_delays]
+    $delay_net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master gate_delay_$gate_delays]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $delay_net
+    set source $delay_net
+    lappend string $delay
+    incr gate_delays
+  }
+  $pin disconnect
+  $pin connect $source
+  return $string
+}
+
+set gate_taps [tree_taps $gate_nets]
+proc choose_tap {x y latest} {
+  set best ""
+  foreach reach {40 80 160 10000} {
+    foreach tap $::gate_taps {
+      lassign $tap net tap_x tap_y arrival
+      if {$arrival > $latest || [lindex [nearest_pin $net $x $y] 0] > [ord::microns_to_dbu $reach]} {
+        continue
+      }
+      if {$best eq "" || $arrival > [lindex $best 1]} {
+        set best [list $net $arrival]
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# the feed of a tree net, made on first use
+set gate_feeds {}
+proc feed_of {net x y} {
+  global block gate_feeds gate_feed_master
+  if {[dict exists $gate_feeds $net]} {
+    return [[[dict get $gate_feeds $net] findITerm Y] getNet]
+  }
+  set index [dict size $gate_feeds]
+  set feed_net [odb::dbNet_create $block gate_feed_net_$index]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block $gate_feed_master gate_feed_$index]
+  lassign [nearest_pin $net $x $y] distance pin_x pin_y
+  $feed setLocation $pin_x $pin_y
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  dict set gate_feeds $net $feed
+  return $feed_net
+}
+
+set gate_delays 0
+set strings {}
+set gate_taps_used {}
+foreach gate $gates {
+  lassign $gate inst target
+  lassign [$inst getLocation] x y
+  set tap [choose_tap $x $y [expr {$target - 50.0}]]
+  if {$tap eq ""} {
+    continue
+  }
+  lassign $tap net arrival
+  dict set gate_taps_used $inst $arrival
+  set count [expr {max(0, int(round(($target - $arrival - 40.0) / 18.0)))}]
+  dict set strings $inst [delay_string [feed_of $net $x $y] [$inst findITerm CLK] $count $x $y]
+}
+
+# Each feed sits at its tree net's pin nearest to the middle of its gates.
+dict for {net feed} $gate_feeds {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  lassign [nearest_pin $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance pin_x pin_y
+  $feed setLocation $pin_x $pin_y
+}
+
+# The gates' own tree is left without loads.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach net [dict keys $gate_nets] {
+    if {[llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    dict unset gate_nets $net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+global_connect
+
+# Five rounds trim each string to its gate's own arrival. In the first three, a gate that is late
+# with no delay buffers left moves to the feed of an earlier tree net, with a new string. Gates on
+# one feed load each other, so a change to one string moves the rest a little, and the rounds
+# leave offsets under 12 ps alone.
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set changes {}
+  foreach gate $gates {
+    lassign $gate inst target
+    if {[dict exists $strings $inst]} {
+      lappend changes [list $inst [expr {[latency [$inst getName]/CLK] - $target}] $target]
+    }
+  }
+  foreach change $changes {
+    lassign $change inst offset target
+    set steps [expr {abs($offset) < 12.0 ? 0 : int(round($offset / 18.0))}]
+    set string [dict get $strings $inst]
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    if {$steps > 0 && [llength $string]} {
+      set keep [expr {max(0, [llength $string] - $steps)}]
+      set source [[[lindex $string $keep] findITerm A] getNet]
+      $pin disconnect
+      $pin connect $source
+      foreach delay [lrange $string $keep end] {
+        set net [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+      }
+      dict set strings $inst [lrange $string 0 [expr {$keep - 1}]]
+    } elseif {$steps > 0 && $round < 3} {
+      set tap [choose_tap $x $y [expr {[dict get $gate_taps_used $inst] - $offset - 10.0}]]
+      if {$tap ne ""} {
+        lassign $tap net arrival
+        set count [expr {max(0, int(round(($target - $arrival - 40.0) / 18.0)))}]
+        dict set strings $inst [delay_string [feed_of $net $x $y] $pin $count $x $y]
+        dict set gate_taps_used $inst $arrival
+      }
+    } elseif {$steps < 0} {
+      dict set strings $inst [concat $string [delay_string [$pin getNet] $pin [expr {-$steps}] $x $y]]
+    }
+  }
+}
+dict for {net feed} $gate_feeds {
+  set feed_net [[$feed findITerm Y] getNet]
+  if {[llength [$feed_net getITerms]] == 1} {
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+    dict unset gate_feeds $net
+  }
+}
+estimate_parasitics -placement
+set early 0.0
+set late 0.0
+set buffers 0
+foreach gate $gates {
+  lassign $gate inst target
+  set offset [expr {[latency [$inst getName]/CLK] - $target}]
+  if {[dict exists $strings $inst]} {
+    puts [format "gate %s: %+.1f ps, tap at %.1f ps, %d delay buffers" [$inst getName] $offset [dict get $gate_taps_used $inst] [llength [dict get $strings $inst]]]
+  }
+  set early [expr {min($early, $offset)}]
+  set late [expr {max($late, $offset)}]
+  if {[dict exists $strings $inst]} {
+    incr buffers [llength [dict get $strings $inst]]
+  }
+}
+puts [format "Clock gates: %d of %d moved to the registers' tree by %d feeds, %d delay buffers, %d tree buffers removed; arrivals %.1f to %.1f ps from their own" \
+  [dict size $strings] [llength $gates] [dict size $gate_feeds] $buffers $removed $early $late]
+
 # balancing
 # The builder leaves whole gated groups about 50 ps ahead of the registers' mean (run 19's trial
 # on run 16's placement). A leaf more than 20 ps early gets a string of small buffers ahead of its
 # driver, a clock buffer or a gate, one for each 18 ps it lacks; two rounds settle the rest.
 # Feeding a late leaf from higher up was tried too: the nets above took the load and came later
 # still, so late leaves stay as built.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delays 0
 for {set round 0} {$round < 2} {incr round} {
   set mean [register_mean]
@@ -150,38 +416,9 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Taps: nets of the ungated tree, driven by a clock buffer, with their arrival at the driver.
-# A net behind a clock gate stops with its gate, so it can't clock a macro.
-proc ungated {net} {
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 set mean [register_mean]
 puts [format "Register mean arrival before the SRAM branches: %.1f ps" $mean]
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  set arrival [latency [[$driver getInst] getName]/Y]
-  if {$arrival ne ""} {
-    lappend taps [list $net $x $y $arrival]
-  }
-}
+set taps [tree_taps]
 
 set srams [lsort -integer -index 1 $srams]
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -227,7 +464,33 @@ proc nearest_taps {x y} {
   return [lsort -integer -index 0 $ranked]
 }
 
-proc connect_feed {feed net} {
+# A tap that lands the pins early gets BUFx2 buffers ahead of the feed, about 18 ps each. Taps
+# alone came 44 ps late on one channel once the gates' own tree was gone.
+set feed_delays {}
+proc connect_feed {feed net count} {
+  global block delay_master feed_delays
+  set name [$feed getName]
+  if {[dict exists $feed_delays $name]} {
+    foreach delay [dict get $feed_delays $name] {
+      set output [[$delay findITerm Y] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [$feed getLocation] x y
+  set string {}
+  for {set k 0} {$k < $count} {incr k} {
+    set delay_net [odb::dbNet_create $block ${name}_delay_net_$k]
+    $delay_net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master ${name}_delay_$k]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    set net $delay_net
+    lappend string $delay
+  }
+  dict set feed_delays $name $string
   set input [$feed findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -239,7 +502,7 @@ set trials {}
 foreach branch $branches {
   lassign $branch channel feed x sram
   set tap [lindex [nearest_taps $x $foot_y] 0]
-  connect_feed $feed [lindex $tap 1]
+  connect_feed $feed [lindex $tap 1] 0
   dict set trials $channel [list $tap]
 }
 estimate_parasitics -placement
@@ -248,13 +511,15 @@ foreach branch $branches {
   lassign $branch channel feed x sram
   set tap [lindex [dict get $trials $channel] 0]
   set pins [latency $sram/clk]
-  dict set results $channel [list [list [lindex $tap 1] $pins]]
+  dict set results $channel [list [list [lindex $tap 1] 0 $pins]]
   set branch_delay [expr {$pins - [lindex $tap 4]}]
   set ranked {}
   foreach candidate [nearest_taps $x $foot_y] {
     lassign $candidate distance net tap_x tap_y arrival
-    if {$distance <= [ord::microns_to_dbu 80] && $net ne [lindex $tap 1]} {
-      lappend ranked [list [expr {abs($arrival + $branch_delay - $mean)}] $net]
+    if {$distance <= [ord::microns_to_dbu 160] && $net ne [lindex $tap 1]} {
+      set predicted [expr {$arrival + $branch_delay}]
+      set count [expr {max(0, int(round(($mean - $predicted) / 18.0)))}]
+      lappend ranked [list [expr {abs($predicted + 18.0 * $count - $mean) + 3.0 * $count + $distance / [ord::microns_to_dbu 20]}] $net $count]
     }
   }
   dict set trials $channel [lrange [lsort -real -index 0 $ranked] 0 3]
@@ -264,7 +529,7 @@ for {set trial 0} {$trial < 4} {incr trial} {
     lassign $branch channel feed x sram
     set candidate [lindex [dict get $trials $channel] $trial]
     if {$candidate ne ""} {
-      connect_feed $feed [lindex $candidate 1]
+      connect_feed $feed [lindex $candidate 1] [lindex $candidate 2]
     }
   }
   estimate_parasitics -placement
@@ -272,7 +537,7 @@ for {set trial 0} {$trial < 4} {incr trial} {
     lassign $branch channel feed x sram
     set candidate [lindex [dict get $trials $channel] $trial]
     if {$candidate ne ""} {
-      dict lappend results $channel [list [lindex $candidate 1] [latency $sram/clk]]
+      dict lappend results $channel [list [lindex $candidate 1] [lindex $candidate 2] [latency $sram/clk]]
     }
   }
 }
@@ -281,14 +546,14 @@ foreach branch $branches {
   lassign $branch channel feed x sram
   set best ""
   foreach result [dict get $results $channel] {
-    lassign $result net pins
-    if {$best eq "" || abs($pins - $mean) < abs([lindex $best 1] - $mean)} {
+    lassign $result net count pins
+    if {$best eq "" || abs($pins - $mean) < abs([lindex $best 2] - $mean)} {
       set best $result
     }
   }
-  connect_feed $feed [lindex $best 0]
-  puts [format "SRAM channel %d: fed from %s, pins at %.1f ps against the registers' mean of %.1f ps" \
-    $channel [[lindex $best 0] getName] [lindex $best 1] $mean]
+  connect_feed $feed [lindex $best 0] [lindex $best 1]
+  puts [format "SRAM channel %d: fed from %s through %d delay buffers, pins at %.1f ps against the registers' mean of %.1f ps" \
+    $channel [[lindex $best 0] getName] [lindex $best 1] [lindex $best 2] $mean]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -300,8 +565,9 @@ read_constraints constraints/func.sdc
 
 # setup repair
 # As in placement, setup repair stops at 500 iterations: on the run 04 placement it ran for over
-# an hour after the tree and was stopped, still 867 ps short.
-repair_timing -setup -repair_tns 5 -max_iterations 500 -verbose
+# an hour after the tree and was stopped, still 867 ps short. Its last sweep is skipped: with the
+# scan flops free to resize it stopped OpenROAD with an abort in its change journal (runs 23, 24).
+repair_timing -setup -repair_tns 5 -max_iterations 500 -skip_last_gasp -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

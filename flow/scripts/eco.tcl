@@ -24,6 +24,7 @@ foreach file [liberty_files $corner] {
 read_db $build/$input.odb
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set reports $build/reports
@@ -183,7 +184,7 @@ if {$step eq "setup"} {
   split_slow_nets
   report_check_types -max_slew -violators
   repair_design -slew_margin 5 -verbose
-  repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 } elseif {$step eq "hold" || $step eq "typical"} {
   # The platform bars the HB delay cells with every drive under 1 (*xp*). Hold repair may use them,
   # since it places each beside its endpoint: with buffers alone, run 19's trial put 5,553 buffers
@@ -192,7 +193,7 @@ if {$step eq "setup"} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -verbose
 } else {
-  repair_timing -setup -repair_tns 100 -max_iterations 500 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 500 -skip_last_gasp -verbose
 }
 report_slack "repaired"
 if {$step ne "finish"} {

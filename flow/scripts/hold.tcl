@@ -19,12 +19,17 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
+# scan flops
+# The scan flops are barred only to keep synthesis from using them. Once the chains are in, repair
+# may size them and swap their threshold voltage: run 21 left 17,656 of 17,870 as SDFHx1 in LVT,
+# which launch the worst paths at about 70 ps clock to output through a buffer.
+unset_dont_use [get_lib_cells */SDFH*]
+
 # delay cells
 # The platform bars every cell of drive under 1 (*xp*), the HB delay cells among them. Hold repair
 # may use them, since it places each beside its endpoint. With buffers alone, run 19's trial ECO
 # put 5,553 buffers on 845 repairs at FF (RSZ-0032 counts the repairs, not the buffers).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-estimate_parasitics -placement
 
 # constraints
 set ::clock_tree_built 1
@@ -51,6 +56,10 @@ if {$mode eq "func"} {
   utl::info FLW 303 "Shift mode: [expr {[info exists unclocked] ? $unclocked : 0}] endpoints behind clock gates are untimed here"
 }
 
+# Clock nets get wire parasitics only once the clock is propagated, which the constraints do.
+# Estimated before them, as up to run 23, the repairs saw the clock tree without its wires.
+estimate_parasitics -placement
+
 proc slack_line {label} {
   set scene [sta::find_scene $::corner]
   utl::info FLW 302 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
@@ -63,10 +72,11 @@ slack_line before
 
 # repair
 # Hold is repaired at the corner given. The last session, func at SS, repairs setup instead,
-# since the hold buffers of the earlier sessions cost some of it.
+# since the hold buffers of the earlier sessions cost some of it. Its last sweep is skipped, as in
+# the tree stage.
 set reports $build/reports
 if {$mode eq "func" && $corner eq "SS"} {
-  repair_timing -setup -repair_tns 5 -max_iterations 500 -verbose
+  repair_timing -setup -repair_tns 5 -max_iterations 500 -skip_last_gasp -verbose
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/hold_stage_setup.rpt
 } else {
   repair_timing -hold -hold_margin 10 -verbose
