@@ -179,8 +179,9 @@ requirements, the specification and the run records, by reading; its findings ar
      - medium
      - Every gate's SE joins the scan enable tree's leaves, whose buffers take 32 loads at most; the
        flow's repair works to a fanout limit of 32.
-     - run 20 (86 gate enables on the tree, 6 placement buffers removed); sign-off electrical on the
-       routed layout
+     - run 20 (86 gate enables on the tree, 6 placement buffers removed); run 22 routed: the tree's
+       second level drove about 40 leaves, whose inputs saw 393 ps at SS, so it now has 30 um squares
+       and a third level (run 26); sign-off electrical on the routed layout
    * - C-5
      - The chest input's column gates each clocked 96 flops and sat about 215 ps ahead of them, so the
        enable from ``chest_tvalid`` missed setup at SS by 59 ps.
@@ -194,6 +195,15 @@ requirements, the specification and the run records, by reading; its findings ar
      - Arrays mapped to flops right after the frontend; the constant bit 0 of the slices' real levels is
        no longer registered, with an assertion where it is formed.
      - sign-off rtl on the new netlist; bench bit-exactness
+   * - C-7
+     - The clock gates hung on a tree of their own beside the registers' tree, so a path from an ungated
+       register into a gated group shared almost none of its clock path and lost about 55 ps to the
+       5% derates on the rest (run 20).
+     - serious
+     - Each gate moves onto the registers' tree net near it, through one feed a net and BUFx2 strings
+       that keep its own arrival; the gates' tree is removed.
+     - run 23 (worst register-to-register path -73.0 to -28.9 ps at SS after the hold stage, estimated);
+       run 26 (-20.5 ps)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.
@@ -207,8 +217,9 @@ requirements, the specification and the run records, by reading; its findings ar
        outlives the context slot, and one more QR cycle breaks the lanes' spacing of 4 modulo 16.
      - serious
      - Re-pipelining only into stages that set operands up a cycle early, or with the schedule solved
-       again and written into the specification. Not yet needed: the worst paths are read after the
-       new tree first.
+       again and written into the specification. Not done: after the clock changes of runs 23 and 26
+       the worst register-to-register path stands at -20.5 ps at SS, estimated after the hold stage, and
+       the ECO closed run 22's -72.9 ps in its session readings.
      - schedule assertions, sustained workload run, model agreement, once a path is re-pipelined
    * - CR-3
      - ``m3[0] = bank_rb[0]`` varies by tone; synthesis drops branch 1's copy only by merging it with
@@ -221,8 +232,11 @@ requirements, the specification and the run records, by reading; its findings ar
      - A clock gate above its own subtree is clocked well ahead of its registers, so an enable from a
        port (``chest_tvalid``) misses setup however well the registers are balanced.
      - medium
-     - C-5; every other gate's enable is read after the tree.
-     - run 20 (no gate enable among the worst 100 setup paths after the hold stage)
+     - C-5; every other gate's enable is read after the tree. Gated groups of up to 32 registers hang on
+       one buffer beside the gate, which clocks the gate 11 to 25 ps later.
+     - run 20 (no gate enable among the worst 100 setup paths after the hold stage); run 25 (chest
+       enables -53.9 ps once the gates moved to the registers' tree); run 26 (chest -20.3 ps, rxv slots
+       -18.4 ps, estimated after the hold stage)
    * - CR-5
      - Cutting about 12,000 hold buffers takes the routed utilization of the frozen outline from 46.0%
        to about 45.2%.

@@ -437,7 +437,7 @@ budget of the block counts from the registers' mean arrival, so the tree is judg
 port registers and the macros come to that mean (the sign-off limit is 50 ps at every corner), and by
 the spread of all registers, which costs setup and hold on paths between leaves.
 
-The tree is built in five steps in the clock tree stage, all at SS:
+The tree is built in six steps in the clock tree stage, all at SS:
 
 #. The builder makes an H-tree for the ungated registers and a second one for the clock gates,
    each gate with a tree of its own below it. It chooses each net's clustering itself (30 sinks
@@ -446,6 +446,11 @@ The tree is built in five steps in the clock tree stage, all at SS:
    spread on run 16's placement (run 19). The buffers are BUFx4, BUFx8 and BUFx12 in LVT with a
    BUFx12 root. Wires are estimated on M5, and the clock is routed on M4 to M7 without a
    non-default rule.
+#. A gated group of up to 32 registers loses the builder's subtree and hangs on one BUFx12 beside
+   its gate. A gate sits at the root of its group's subtree and is clocked ahead of its registers
+   by the subtree's delay, which its enable loses, so the gate's own arrival moves later by what the
+   subtree took beyond that buffer (11 to 25 ps for the 53 such groups, run 26). When such a group
+   is early, the balancing below puts its string ahead of the gate, not between gate and buffer.
 #. The gates are moved onto the registers' tree. With two trees that part at the root, a path
    from an ungated register into a gated group shares almost none of its clock path, and the 5%
    derates on the 550 ps that it does not share cost it about 55 ps (run 20). Each gate is tapped
@@ -456,7 +461,8 @@ The tree is built in five steps in the clock tree stage, all at SS:
    18 ps each, bring each gate back to its own arrival, in five rounds that trim or extend them
    and move a gate that is late with an empty string to an earlier net. The gates' own tree is
    then removed. On run 21's placement, with the scan flops also free to resize, the worst
-   register-to-register path after the hold stage went from -73.0 to -28.9 ps at SS (run 23).
+   register-to-register path after the hold stage went from -73.0 to -28.9 ps at SS (run 23), and
+   with the small groups on one buffer to -20.5 ps (run 26).
 #. The builder balances gated and free branches only coarsely. It left the groups under the
    gates up to 60 ps ahead of the mean, among them the LLR buffer's output registers. Each leaf
    net whose registers come more than 20 ps ahead of the mean gets a string of BUFx2 ahead of its

@@ -202,6 +202,15 @@ Runs
      - not routed
      - not routed
      - see its record
+   * - 22
+     - ``6575480`` (layout), ``0a91e01`` (routing), ``49ef67a`` (ECO)
+     - run 21's layout routed on 10 threads (0 violations, 2 h 57 min); ECO sessions and their global route
+     - -72.9 routed and extracted; -21.4 after the ECO's setup session, +0.1 after its last session (session readings)
+     - -12.2 routed; -0.09 and 0.0 after the ECO sessions
+     - -28.6 routed, +5.0 after the ECO (FF); -30.0 routed and -18.6 after the ECO at SS
+     - 0 at global route (11.3%); 0 at the ECO's (0.29%)
+     - 0 router violations, 0 antenna
+     - 49,625 routed, 46% of the core; 455 cells added by the ECO
    * - 23
      - working tree on ``0a91e01`` (trial scripts)
      - clock tree and hold stages on run 21's scanned placement, 4 threads: clock gates moved onto the registers' tree, scan flops free to resize
@@ -211,3 +220,30 @@ Runs
      - not routed
      - not routed
      - 178,316 cells after the hold stage
+   * - 24
+     - working tree on ``0a91e01`` (trial settings)
+     - synthesis with ABC's target at 800 ps, and with Booth multipliers; the Booth netlist placed and through the tree stage
+     - -21.0 placed (Booth, ideal clocks); -149.8 after the tree (rxv slot gate enables)
+     - -0.3 placed; -7.0 after the tree
+     - not run
+     - not routed
+     - not routed
+     - 46,051 synthesized (Booth; run 20: 45,641); 46,651 placed
+   * - 25
+     - ``49ef67a``
+     - clock tree and hold stages of the committed gates on the registers' tree, on run 20's placement, 4 threads
+     - -51.2 after the tree; -53.9 after the hold stage; -36.5 register to register and -53.9 on the chest gate enables, read with the clock wires
+     - -11.1 after the tree; -5.2 after the hold stage
+     - -68.7 before repair, +8.1 after (func at FF); +9.4 at SS
+     - not routed
+     - not routed
+     - 178,239 cells after the hold stage
+   * - 26
+     - this record's commit
+     - scan, clock tree and hold stages on run 20's placement, 4 threads: small gated groups on one buffer, scan enable tree with a third level
+     - -29.5 after the tree; -20.5 after the hold stage (register to register), chest gate enables -20.3, rxv slot enables -18.4
+     - -4.5 after the tree; -1.1 after the hold stage
+     - -67.1 before repair, +8.6 after (func at FF); -5.0 at SS
+     - not routed
+     - not routed
+     - 49,496 after the hold stage, 46% of the core; 177,684 cells

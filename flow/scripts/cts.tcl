@@ -196,6 +196,90 @@ proc delay_string {source pin count x y} {
   return $string
 }
 
+# small gated groups
+# A gate sits at the root of its own subtree, so it is clocked ahead of its registers by the
+# subtree's delay, and its enable has that much less of the period. The chest gates' enables start
+# at the 500 ps port budget and missed setup by 54 ps with the builder's subtrees (run 25). A group
+# of up to 32 registers loses its subtree and hangs on one BUFx12 beside the gate, and the gate's
+# own arrival moves later by what the subtree took beyond that buffer.
+set group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set groups {}
+foreach gate $gates {
+  lassign $gate inst target
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set tree {}
+  set pending [list $gated_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+        lappend tree $load
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set probe [[[lindex $sinks 0] getInst] getName]/[[[lindex $sinks 0] getMTerm] getName]
+  set before [latency $probe]
+  if {[llength $sinks] <= 32 && [llength $tree] && $before ne ""} {
+    lappend groups [list $inst $target $gated_net $sinks $tree $probe $before]
+  }
+}
+foreach group $groups {
+  lassign $group inst target gated_net sinks tree
+  foreach buffer $tree {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set group_net [odb::dbNet_create $block [$inst getName]_group]
+  $group_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $group_master [$inst getName]_group_buffer]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $group_net
+  foreach sink $sinks {
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+    $sink connect $group_net
+  }
+}
+estimate_parasitics -placement
+set shift {}
+foreach group $groups {
+  lassign $group inst target gated_net sinks tree probe before
+  dict set shift $inst [expr {$before - [latency $probe]}]
+}
+set targets {}
+foreach gate $gates {
+  lassign $gate inst target
+  if {[dict exists $shift $inst]} {
+    set target [expr {$target + [dict get $shift $inst]}]
+  }
+  lappend targets [list $inst $target]
+}
+set gates $targets
+if {[llength $groups]} {
+  puts [format "Small gated groups: %d on one buffer each, gates later by %.1f to %.1f ps" [llength $groups] \
+    [tcl::mathfunc::min {*}[dict values $shift]] [tcl::mathfunc::max {*}[dict values $shift]]]
+}
+
 set gate_taps [tree_taps $gate_nets]
 proc choose_tap {x y latest} {
   set best ""
@@ -362,7 +446,8 @@ puts [format "Clock gates: %d of %d moved to the registers' tree by %d feeds, %d
 # balancing
 # The builder leaves whole gated groups about 50 ps ahead of the registers' mean (run 19's trial
 # on run 16's placement). A leaf more than 20 ps early gets a string of small buffers ahead of its
-# driver, a clock buffer or a gate, one for each 18 ps it lacks; two rounds settle the rest.
+# driver, a clock buffer or a gate, one for each 18 ps it lacks; two rounds settle the rest. A small
+# gated group's buffer has its string ahead of the gate, which keeps the gate's clock late.
 # Feeding a late leaf from higher up was tried too: the nets above took the load and came later
 # still, so late leaves stay as built.
 set delays 0
@@ -375,6 +460,14 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set above [driver_of [[$driver findITerm A] getNet]]
+      if {$above ne "" && [string match ICG* [[$above getMaster] getName]] &&
+          [llength [[[$driver findITerm A] getNet] getITerms]] == 2} {
+        set driver $above
+        set master [[$driver getMaster] getName]
+      }
+    }
     if {[string match ICG* $master]} {
       set input [$driver findITerm CLK]
     } elseif {[string match BUF* $master]} {

@@ -236,7 +236,10 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
 # scan enable tree
 # Left to repair_design, the enable net of 16,000 pins became a string of 25 buffers (3 ns at
 # SS). It gets a tree instead: a buffer for each 12 um square of flops (32 loads at most, the
-# flow's fanout limit), one for each 60 um square of those, and a root, fed from the scan_en port.
+# flow's fanout limit), one for each 30 um square of those, one for each 120 um square of the
+# second level, and a root, fed from the scan_en port. With 60 um squares and no third level, each
+# second-level buffer drove about 40 leaves, and routed, their inputs saw 393 ps at SS against the
+# 320 ps limit (run 22).
 proc grid_groups {pins pitch} {
   set groups {}
   foreach pin $pins {
@@ -314,10 +317,14 @@ foreach group [grid_groups $enable_pins [ord::microns_to_dbu 12]] {
   }
 }
 set region_inputs {}
-foreach group [grid_groups $leaf_inputs [ord::microns_to_dbu 60]] {
+foreach group [grid_groups $leaf_inputs [ord::microns_to_dbu 30]] {
   lappend region_inputs [drive scan_enable_region_[llength $region_inputs] [$db findMaster BUFx12f_ASAP7_75t_L] $group]
 }
-[drive scan_enable_root [$db findMaster BUFx16f_ASAP7_75t_L] $region_inputs] connect [buffered_input scan_en]
+set zone_inputs {}
+foreach group [grid_groups $region_inputs [ord::microns_to_dbu 120]] {
+  lappend zone_inputs [drive scan_enable_zone_[llength $zone_inputs] [$db findMaster BUFx16f_ASAP7_75t_L] $group]
+}
+[drive scan_enable_root [$db findMaster BUFx16f_ASAP7_75t_L] $zone_inputs] connect [buffered_input scan_en]
 
 # chain list
 set chain_file [open $build/scan_chains.txt w]
