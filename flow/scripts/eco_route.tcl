@@ -30,7 +30,34 @@ proc report_slack {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# detailed route
+# The router can stop on a pin that has no access point left beside the ECO's cells (DRT-1231), on a
+# net that the ECO did not touch: run 22's route stopped after 31 minutes on a flop's SE pin. That
+# net loses its wires and gets a new global route, and the router runs again, five times at most.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error "Detailed routing of the ECO stopped: $message"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "Detailed routing of the ECO stopped on $pin, which names no instance"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  puts "ECO route: attempt $attempt stopped on $pin; net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -verbose
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 if {![design_is_routed -verbose]} {
   error "Nets are left unrouted after the ECO"
