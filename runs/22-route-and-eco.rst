@@ -65,5 +65,24 @@ at SS left at -18.6 ps on a few endpoints. Those readings keep the extracted val
 the ECO did not touch and estimate the rest from the placement. Nets that repair removed stay in the
 kept SPEF and are reported as not found (STA-1650); they are read for nothing.
 
-Detailed routing of the 1,699 nets, the ECO's extraction and a sign-off run on the ECO's layout are
-below, or not run.
+ECO route
+---------
+
+.. code-block:: text
+
+       Completing 30% with 1624 violations.
+       elapsed time = 00:11:50, memory = 34938.84 (MB).
+   [ERROR DRT-1231] Pin u_qr.g_lane\[1\].u_project.dot_re_re_high\[14\]$_DFFE_PP_/SE does not have access point
+   eco_route: 1862.87 s, 37471484 kB
+
+The detailed route of the ECO's nets stopped in its first iteration, 31 minutes in (16 of them pin
+access), on the scan enable pin of a flop whose net (``scan_enable_leaf_400``) the ECO had not
+touched. The router re-routes the wires around its markers in that iteration, so any net near the
+ECO's cells can meet a pin that has no access point left. ``eco_route.tcl`` now removes the wires of
+that pin's net, routes it globally again and runs the router again, five times at most (``7add900``).
+The pin lookup and the capture of the router's message were tried on this run's database; the loop
+has not routed yet.
+
+Not run: the ECO's detailed route to its end, its extraction, and any sign-off group on run 22's
+layout. The ECO's databases are kept outside the build folder, since the next layout (run 26)
+replaces run 21's tree and hold stages there.

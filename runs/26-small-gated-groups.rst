@@ -2,7 +2,7 @@ Run 26: small gated groups on one buffer, and a third level in the scan enable t
 ===================================================================================
 
 The scan, tree and hold stages on run 20's placement, on 4 threads in a build folder of their own, with
-the scripts of the commit that carries this record: every gated group of up to 32 registers loses the
+the scripts of ``71fefa7``: every gated group of up to 32 registers loses the
 builder's subtree and hangs on one BUFx12 beside its gate, whose own arrival moves later by what the
 subtree took beyond that buffer; the balancing puts such a group's string ahead of the gate; and the
 scan enable tree has 30 um second-level squares and a third level (run 22's routed slews). Three

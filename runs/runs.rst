@@ -204,7 +204,7 @@ Runs
      - see its record
    * - 22
      - ``6575480`` (layout), ``0a91e01`` (routing), ``49ef67a`` (ECO)
-     - run 21's layout routed on 10 threads (0 violations, 2 h 57 min); ECO sessions and their global route
+     - run 21's layout routed on 10 threads (0 violations, 2 h 57 min); ECO sessions and their global route; the ECO's detailed route stopped with DRT-1231 after 31 minutes
      - -72.9 routed and extracted; -21.4 after the ECO's setup session, +0.1 after its last session (session readings)
      - -12.2 routed; -0.09 and 0.0 after the ECO sessions
      - -28.6 routed, +5.0 after the ECO (FF); -30.0 routed and -18.6 after the ECO at SS
@@ -239,7 +239,7 @@ Runs
      - not routed
      - 178,239 cells after the hold stage
    * - 26
-     - this record's commit
+     - ``71fefa7``
      - scan, clock tree and hold stages on run 20's placement, 4 threads: small gated groups on one buffer, scan enable tree with a third level
      - -29.5 after the tree; -20.5 after the hold stage (register to register), chest gate enables -20.3, rxv slot enables -18.4
      - -4.5 after the tree; -1.1 after the hold stage

@@ -6,7 +6,7 @@ diagonals and the detection order in eight `fakeram7_2048x39` SRAMs, and detects
 a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat ASAP7 block,
 `banian_msd`, to be closed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![routed layout, run 16](runs/figures/route-run16.png)
+![routed layout, run 22](runs/figures/route-run22.png)
 
 The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
 interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model
@@ -24,32 +24,41 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
   1,960 s): 18,111 of 18,168 registers proved, 57 compared on 64 x 20,000 random cycles without a
   difference, and 424 of 424 SRAM inputs. Its pending row is gone; the routed layout has not been
   through it;
-- the clock tree is designed (`951a2eb`): early leaves are delayed to the registers' mean, and each
-  channel's SRAMs hang on a branch tapped where their pins land on it. At run 20's hold stage, with
-  estimated wires at SS, the registers spread over 85.8 ps (run 17: 122.4 routed), the port registers
-  lie 19 ps before to 29 ps after the mean (run 17: 55 before) and the SRAM pins 5 ps before to 18 ps
-  after it (run 17: 148 after);
+- the clock tree is designed (`951a2eb`, `49ef67a`, `71fefa7`): early leaves are delayed to the
+  registers' mean, each channel's SRAMs hang on a branch tapped where their pins land on it, the
+  clock gates hang on the registers' tree (so that paths into gated groups share most of their clock
+  path and its derates), and a gated group of up to 32 registers hangs on one buffer beside its gate;
 - hold is repaired in a stage of its own, one corner a session, in both modes, with the HB delay
-  cells free: 7,797 hold cells (5,502 on scan links) against 15,211, and the `scan_in` paths met in
-  shift at FF and SS;
-- every clock gate's test enable is on the scan enable tree, and repair works to a fanout limit of 32;
+  cells free; repair may size the scan flops once the chains are in;
+- every clock gate's test enable is on the scan enable tree, which now has three levels, and repair
+  works to a fanout limit of 32;
 - the chest input has four clock gates a column (`d3b05ce`), for the enable that missed by 59 ps;
-- the ECO runs one corner a session, and `make signoff` now judges the ECO's layout (`LAYOUT=eco`).
+- the ECO runs one corner a session, and `make signoff` judges the ECO's layout (`LAYOUT=eco`).
 
-Run 20 rebuilt the layout with all of this, from synthesis, and run 21 rebuilt its tree and hold
-stages with the balancing read under the functional constraints. Setup at SS after the hold stage is
--73.0 ps (estimated): the worst 100 paths are long in logic (880 to 950 ps of cells) and lose 55 to
-90 ps between launch and capture clock, of which about 55 ps are the 5% derates on clock paths that
-part at the root (the ungated registers and the clock gates hang on separate trees). Run 20's routing
-was stopped after its first iteration (43,775 violations after 64 minutes, as run 16's), since it
-could not end in the session; routing, the ECO and the whole run are next. The picture above is run
-16's routed layout, which run 17 judged.
+Run 22 routed run 21's layout (the designed tree, before the gates moved) in 2 h 57 min on 10
+threads, with 0 router and 0 antenna violations at 46% (49,625 um2). On the flow's extraction it reads
+-72.9 ps setup at SS (TNS -12.2 ns), within 0.1 ps of the hold stage's estimate, and -30.0 ps hold at
+SS and -28.6 ps at FF. The ECO's four sessions (19 minutes) then read +0.1 ps setup at SS, +5.0 ps
+hold at FF and -18.6 ps hold at SS, with 455 cells added, mostly by threshold-voltage swaps, and
+their global route had no overflow. Their detailed route stopped after 31 minutes on a pin
+without an access point (DRT-1231), on a net that the ECO had not touched. The stage now routes such
+a net again and retries (`7add900`), which has not run yet. No whole sign-off run has judged run 22.
+
+The flow has moved on since run 21's layout (runs 23 to 26): with the gates on the registers' tree
+and the scan flops free to resize, the worst register-to-register path after the hold stage went
+from -73.0 to -20.5 ps at SS (estimated), and the chest clock gates' enables, which start at the
+500 ps port budget, stand at -20.3 ps. Synthesis with Booth multipliers and with a tighter ABC
+target was tried and not taken (run 24). The picture above is run 22's routed layout. The figures
+here come from run 17 (the whole run), run 22 (routing with the scripts of `0a91e01`, the ECO's
+sessions with those of `49ef67a`) and run 26 (`71fefa7`, kept in the build folder for the next
+routing).
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
 The outline is fixed with it (`c999720`) and held by the goal `die_area_um2` (at most 111,210 um2):
 core 375.300 x 288.630 um (108,323 um2, 1.30:1), die 379.620 x 292.950 um, sized from the area after
-the clock tree and hold repair for 46%. Run 20 stands at 46% after its hold stage (49,619 um2).
+the clock tree and hold repair for 46%. Run 22 routed at 46% (49,625 um2), and run 26 stands at 46%
+after its hold stage (49,496 um2).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -61,19 +70,19 @@ the clock tree and hold repair for 46%. Run 20 stands at 46% after its hold stag
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15, 17) |
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -14.8 ps (TNS -49.5 ps), ideal clocks, repair stopped at its 500-iteration bound (run 15: -3.5 ps) | run 20, `a7436da` |
-| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift | signoff slack, run 17 |
-| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same | signoff slack, run 17 |
+| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 22 on the flow's extraction: -72.9 ps at SS (TNS -12.2 ns), +0.1 ps in the ECO's last session before its detailed route. Run 26 after its hold stage, estimated: -20.5 ps | signoff slack, run 17; runs 22, 26 |
+| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 22 on the flow's extraction: -28.6 ps at FF and -30.0 at SS, +5.0 ps at FF and -18.6 at SS in the ECO's sessions | signoff slack, run 17; run 22 |
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
-| utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% after run 20's hold stage (49,619 um2) | floorplan check and sign-off placement, run 16; run 20 |
-| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 165,748 after the hold stage, with 7,797 hold cells (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20 |
+| utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% routed in run 22 (49,625 um2); 46% after run 26's hold stage (49,496 um2) | floorplan check and sign-off placement, run 16; runs 22, 26 |
+| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 178,793 routed in run 22; 177,684 after run 26's hold stage (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 22, 26 |
 | pins | written order, south and west | held by the floorplan check on the routed design | run 16 |
-| routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used); detailed route 0 violations; sign-off finds no net above M7 | runs 16, 17 |
-| DRC | clean | sign-off DRC passes on the 228 of 1,140 windows its deck drew, routing rules 0 violations, no open or short (run 17); router 0 violations, antenna 0 (run 16) | runs 16, 17 |
+| routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used, runs 16 and 22); detailed route 0 violations (runs 16, 22); sign-off finds no net above M7 (run 17) | runs 16, 17, 22 |
+| DRC | clean | sign-off DRC passes on the 228 of 1,140 windows its deck drew, routing rules 0 violations, no open or short (run 17); router 0 violations, antenna 0 (runs 16, 22) | runs 16, 17, 22 |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | run 17 |
 | static IR drop | at most 3% per rail, fed at the M9 bumps | VDD 2.64% (18.5 mV), VSS 2.84% (19.9 mV) on the workload's power | signoff ir, run 17 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 | power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
-| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) | signoff electrical, run 17 |
+| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 22 on the flow's extraction: the scan enable tree's leaf inputs up to 393 ps at SS, repaired in the ECO's session; the tree has a third level from run 26 | signoff electrical, run 17; run 22 |
 | clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 20, estimated after the hold stage: ports 19 ps before to 29 ps after the mean at SS, 18 before to 22 after at FF | signoff clocks, run 17; `scripts/clock_report.tcl`, run 20 |
 | register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
 
@@ -92,24 +101,29 @@ SLVT share, the floorplan check (utilization, pin order, macros, scan chains) wi
 utilization bad cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
-- slack, electrical and clocks: run 17's misses stand until a whole run judges the rebuilt layout
-  (runs 20 and 21). Its setup at SS after the hold stage is -73.0 ps, estimated; the worst paths are
-  long in logic and lose about 55 ps to the derates on clock paths that part at the root. Feeding the
-  clock gates from low in the ungated tree, or re-pipelining those paths, is not done; the ECO must
-  take what is left;
-- routing of the rebuilt layout, its ECO (one corner a session now; its sessions read sign-off's own figures on
-  run 16's database, run 19) and the whole run have not been done together yet. The ECO's
-  legalisation and detailed route have not run on a layout of the new flow;
-- 5,502 of the 7,797 hold cells sit on scan links, because the chains are stitched by location before
+- slack, electrical and clocks: run 17's misses stand until a whole run judges a rebuilt layout.
+  Run 22's routed figures and its ECO's session readings are above; its ECO layout has not been
+  judged by sign-off. The next layout is built to its hold stage in the build folder (run 26) and
+  must be routed, taken through the ECO and judged by `make signoff`;
+- the paths that are long in logic (cells 880 to 950 ps of the 1,000 ps period, runs 20 and 21) are
+  not re-pipelined. After the clock changes the worst register-to-register paths are within about
+  21 ps of closing, estimated, and the ECO closed run 22's in its sessions; the branches'
+  distance sum and the QR lanes' products lead;
+- the chest clock gates' enables (-20.3 ps, estimated) need the gates clocked later or the enable
+  formed earlier;
+- about 5,500 of the hold cells sit on scan links, because the chains are stitched by location before
   the tree; ordering the links after the tree is not done;
-- placement repair stopped at its 500-iteration bound at -13.5 ps against its 50 ps margin (run 20);
+- placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, run 20);
 - the cell count is about three times the first estimate of 50,000, so the branch count is 2;
-- `make signoff` from an empty build folder takes about 9 hours: runs 16 and 17 took 76 minutes to
-  the clock tree, 3 h 31 min of routing (39 GB), about 15 minutes of views and 3 h 45 min of the whole
-  run. Run 20 took 87 minutes from synthesis to the end of the hold stage on 8 threads;
+- `make signoff` from an empty build folder takes about 9 hours: synthesis to the hold stage takes
+  about 80 minutes on 10 threads, routing 2 h 57 min (run 22, 39 GB), the ECO's sessions 19 minutes
+  and its detailed route not yet measured (run 22's stopped after 31 minutes), the views about 15 minutes and the whole run 3 h 45 min (run
+  17);
 - CI takes about 22 minutes (1,331 s at the default of 10 threads on a clean clone of `53cf0d0`,
   with another job beside it), against the 20 aimed at. Synthesis alone takes 14 of them on
-  one core, and CI's placement and the early run on it about 7 more.
+  one core, and CI's placement and the early run on it about 7 more;
+- OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
+  24); repair now skips that sweep.
 
 The block is flat, so no flat timing across levels is needed.
 
