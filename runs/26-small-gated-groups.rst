@@ -58,4 +58,21 @@ its session readings. SRAM channel 2 came 32 ps after the mean, beyond the 20 ps
 search found no better tap among its four trials once the small groups had changed the nets near the
 channel's foot. The stage took 946 s for the tree and 743 s for the four hold sessions on 4 threads.
 
+``make clock-report LAYOUT=hold`` on this build, estimated wires:
+
+.. code-block:: text
+
+   clk      SS    all registers    17771 pins,  518.0 to  621.3 ps, mean  559.1, skew 103.4
+   clk      SS    port registers    892 pins,  518.0 to  582.4 ps, mean  549.2, skew  64.4
+   clk      SS    SRAM clock pins     8 pins,  564.9 to  594.8 ps, mean  575.7, skew  29.9
+   clk      FF    all registers    17771 pins,  316.0 to  385.7 ps, mean  337.6, skew  69.7
+   clk      FF    port registers    892 pins,  317.2 to  357.9 ps, mean  332.5, skew  40.7
+   clk      FF    SRAM clock pins     8 pins,  357.1 to  369.3 ps, mean  363.2, skew  12.2
+
+Against run 21 (531.2 to 616.8 ps, spread 85.6 ps), the registers spread wider at SS, and the port
+registers lie 41.1 ps before to 23.3 ps after the mean (run 21: 18.7 before to 29.4 after), inside the
+50 ps limit but beyond the 40 ps aimed at. Which registers form the early end has not been read yet.
+The SRAM pins lie 5.8 to 35.7 ps after the mean, against the 20 ps aimed at. Both need another look
+before the next routing.
+
 This build is kept for the next routing. Not routed, and not judged by sign-off.

@@ -83,7 +83,7 @@ after its hold stage (49,496 um2).
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 | power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
 | slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 22 on the flow's extraction: the scan enable tree's leaf inputs up to 393 ps at SS, repaired in the ECO's session; the tree has a third level from run 26 | signoff electrical, run 17; run 22 |
-| clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 20, estimated after the hold stage: ports 19 ps before to 29 ps after the mean at SS, 18 before to 22 after at FF | signoff clocks, run 17; `scripts/clock_report.tcl`, run 20 |
+| clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 26, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, run 17; `scripts/clock_report.tcl`, run 26 |
 | register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
@@ -111,6 +111,9 @@ Open, each in `signoff/pending` and `runs/`:
   distance sum and the QR lanes' products lead;
 - the chest clock gates' enables (-20.3 ps, estimated) need the gates clocked later or the enable
   formed earlier;
+- in run 26 the port registers lie 41.1 ps before to 23.3 ps after the mean at SS (limit 50, aim
+  40) and the SRAM pins up to 35.7 ps after it (aim 20), estimated; the register spread grew from
+  85.6 to 103.4 ps;
 - about 5,500 of the hold cells sit on scan links, because the chains are stitched by location before
   the tree; ordering the links after the tree is not done;
 - placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, run 20);
