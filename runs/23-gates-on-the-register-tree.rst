@@ -67,10 +67,8 @@ journal (``odb::dbDatabase::commitEco`` under ``repairSetup_LastGasp``), after t
 The same abort hit run 24's tree stage. Repair now skips its last sweep (``-skip_last_gasp``) in the
 tree, hold and ECO stages, and the session then ended as above.
 
-The stage's own lines are read with the clock nets estimated before the constraints made the clock
-propagated, so that its repairs saw the tree without its wires (fixed in ``hold.tcl`` for run 24).
-Both databases were therefore read again in one script, with the wires estimated after the
-functional constraints:
+The stage's own lines give the worst endpoint of any kind. Both databases were read again in one
+script, with the functional constraints and estimated wires, to split the worst paths by kind:
 
 .. list-table:: Setup at SS after the hold stage, same reading
    :header-rows: 1

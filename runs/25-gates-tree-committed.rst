@@ -5,7 +5,8 @@ Run 25: the tree and hold stages of 49ef67a
 placement and scan stages copied in by their content stamps, so that only the tree and hold stages ran.
 It is run 23's trial 4 as committed: the gates on the registers' tree with the five rounds, the SRAM
 feeds' strings, the scan flops free to resize, repair without its last sweep, and the hold stage's
-wires estimated after the constraints.
+wires estimated after the constraints (which, as run 26 found for the clock report, changes no
+figure).
 
 .. code-block:: text
 
@@ -20,7 +21,7 @@ wires estimated after the constraints.
    after, func at SS: setup -53.9 ps (TNS -5217.0 ps), hold 9.4 ps (TNS 0.0 ps), 178239 cells
 
 The port-fed gates (chest, rxv slots, LLR buffer) came within 9 ps of their own arrival. Read again
-with the clock wires estimated after the functional constraints, the worst register-to-register path is
+in the script of run 23, the worst register-to-register path is
 -36.5 ps (a QR lane's ``dot_re_re_low``) and the chest gates' enables are the worst of all at -53.9 ps,
 against -11.1 ps on run 21's database:
 

@@ -75,4 +75,9 @@ registers lie 41.1 ps before to 23.3 ps after the mean (run 21: 18.7 before to 2
 The SRAM pins lie 5.8 to 35.7 ps after the mean, against the 20 ps aimed at. Both need another look
 before the next routing.
 
+The clock report read again with its wires estimated after the constraints instead of before gave
+every figure above to 0.1 ps, so the order does not matter to the estimate. The hold stage's comment
+in ``49ef67a``, which said that its repairs had seen the tree without its wires, was wrong and is
+corrected; the reordering itself changed nothing.
+
 This build is kept for the next routing. Not routed, and not judged by sign-off.

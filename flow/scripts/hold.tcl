@@ -56,8 +56,7 @@ if {$mode eq "func"} {
   utl::info FLW 303 "Shift mode: [expr {[info exists unclocked] ? $unclocked : 0}] endpoints behind clock gates are untimed here"
 }
 
-# Clock nets get wire parasitics only once the clock is propagated, which the constraints do.
-# Estimated before them, as up to run 23, the repairs saw the clock tree without its wires.
+# wires, estimated with the constraints read
 estimate_parasitics -placement
 
 proc slack_line {label} {
