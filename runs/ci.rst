@@ -109,3 +109,7 @@ default thread count is now 10: ``make ci`` on a clean clone of ``53cf0d0`` with
 and an empty home took 1,331 s at that count and passed every check, with a sign-off rtl run of 4 jobs
 beside it. CI's placement is not the flow's, so its figures (HPWL,
 cell area) say nothing about ``place.odb``, which only ``make place`` and ``make signoff`` build.
+
+A clean clone of ``71fefa7`` with an empty build folder and an empty home passed ``make ci
+THREADS=4`` in 1,286 s (21 min 26 s), with the machine's other work at that time being two short
+single-session reads.
