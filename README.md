@@ -119,11 +119,12 @@ Open, each in `signoff/pending` and `runs/`:
 - placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, run 20);
 - the cell count is about three times the first estimate of 50,000, so the branch count is 2;
 - `make signoff` from an empty build folder takes about 9 hours: synthesis to the hold stage takes
-  about 80 minutes on 10 threads, routing 2 h 57 min (run 22, 39 GB), the ECO's sessions 19 minutes
-  and its detailed route not yet measured (run 22's stopped after 31 minutes), the views about 15 minutes and the whole run 3 h 45 min (run
-  17);
-- CI takes about 22 minutes (1,331 s at the default of 10 threads on a clean clone of `53cf0d0`,
-  with another job beside it), against the 20 aimed at. Synthesis alone takes 14 of them on
+  about 80 minutes on 10 threads, routing 2 h 57 min (run 22, 39 GB), the ECO's sessions 19
+  minutes and its detailed route not yet measured (run 22's stopped after 31 minutes), the views
+  about 15 minutes and the whole run 3 h 45 min (run 17);
+- CI takes about 21 to 22 minutes (1,331 s at the default of 10 threads on a clean clone of
+  `53cf0d0` with another job beside it, 1,286 s at 4 threads on a clean clone of `71fefa7`), against
+  the 20 aimed at. Synthesis alone takes 14 of them on
   one core, and CI's placement and the early run on it about 7 more;
 - OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
   24); repair now skips that sweep.
