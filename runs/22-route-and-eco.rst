@@ -80,8 +80,16 @@ access), on the scan enable pin of a flop whose net (``scan_enable_leaf_400``) t
 touched. The router re-routes the wires around its markers in that iteration, so any net near the
 ECO's cells can meet a pin that has no access point left. ``eco_route.tcl`` now removes the wires of
 that pin's net, routes it globally again and runs the router again, five times at most (``7add900``).
-The pin lookup and the capture of the router's message were tried on this run's database; the loop
-has not routed yet.
+Run again on this run's ECO database (``eco_route.tcl`` alone, 10 threads), the router stopped at the
+same pin after 32 minutes, and the loop took over:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_qr.g_lane\[1\].u_project.dot_re_re_high\[14\]$_DFFE_PP_/SE does not have access point
+   ECO route: attempt 1 stopped on u_qr.g_lane\[1\].u_project.dot_re_re_high\[14\]$_DFFE_PP_/SE; net scan_enable_leaf_400 is routed again
+   [INFO GRT-0014] Routed nets: 1700
+
+The second attempt was in its pin access when this record was written, and its end is not known.
 
 Not run: the ECO's detailed route to its end, its extraction, and any sign-off group on run 22's
 layout. The ECO's databases are kept outside the build folder, since the next layout (run 26)

@@ -42,7 +42,8 @@ SS and -28.6 ps at FF. The ECO's four sessions (19 minutes) then read +0.1 ps se
 hold at FF and -18.6 ps hold at SS, with 455 cells added, mostly by threshold-voltage swaps, and
 their global route had no overflow. Their detailed route stopped after 31 minutes on a pin
 without an access point (DRT-1231), on a net that the ECO had not touched. The stage now routes such
-a net again and retries (`7add900`), which has not run yet. No whole sign-off run has judged run 22.
+a net again and retries (`7add900`). On run 22's database the retry caught that stop and began a
+second attempt, whose end is not known yet. No whole sign-off run has judged run 22.
 
 The flow has moved on since run 21's layout (runs 23 to 26): with the gates on the registers' tree
 and the scan flops free to resize, the worst register-to-register path after the hold stage went
