@@ -7,13 +7,13 @@ SYSTEM_PYTHON ?= /usr/bin/python3
 
 # CI
 # One make runs every part, so the checks on the placed database start as soon as CI's placement
-# ends, beside the grid stage. Synthesis and the grid stage each hold a core while the rest runs
-# beside them, so CI gives the others one thread fewer.
-ci_threads := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
+# ends, beside the grid stage. The function checks run beside synthesis and CI's placement beside the
+# grid stage, which hold a core each, so those two take one thread fewer. The flow's stages keep
+# THREADS.
+side_threads := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 ci_flow := pdn check-floorplan check-floorplan-bad signoff-early PLACED_DB=$(BUILD_DIR)/global_place.odb
 ci:
-	$(MAKE) --no-print-directory -j 5 signoff-function model-test four-state four-state-bad $(ci_flow) \
-	  THREADS=$(ci_threads)
+	$(MAKE) --no-print-directory -j 5 signoff-function model-test four-state four-state-bad $(ci_flow)
 
 # the flow through global placement, the floorplan check and its bad case, and the early run
 ci-flow:
@@ -26,7 +26,8 @@ stamp_global_place := flow/scripts/global_place.tcl flow/scripts/settings.tcl co
 settings_global_place = $(settings_place)
 global-place: $(BUILD_DIR)/global_place.odb
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/stamps/global_place.sha256
-	$(call stage,global_place)
+	$(call timed,global_place) $(OPENROAD) -exit -no_init -threads $(side_threads) \
+	  -log $(BUILD_DIR)/logs/global_place.log flow/scripts/global_place.tcl
 
 # reference model
 model-test:
@@ -34,7 +35,7 @@ model-test:
 
 # lock, design, bench, mutants and coverage
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(side_threads) --out build/signoff/function
 
 # constraints and taps on the placed database
 signoff-early: $(PLACED_DB)
