@@ -12,7 +12,7 @@ stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.s
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_hold := flow/scripts/hold.tcl flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc
 stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
-stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/spef_filter.py flow/scripts/settings.tcl constraints/func.sdc
+stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/spef_filter.py flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc
 stamp_eco_route := flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
@@ -45,9 +45,11 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 # The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
 # globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). make
 # signoff judges it unless LAYOUT=final.
+# The steps, in the order that flow/scripts/eco.tcl gives them
+eco_steps := setup hold hold_csr_ff hold_csr_ss shift_ff shift_ss typical finish final
 $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
 	DESIGN=final $(call stage,extract)
-	for step in setup hold typical finish; do \
+	for step in $(eco_steps); do \
 	  ECO_STEP=$$step $(call timed,eco_'$$step') $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    -log $(BUILD_DIR)/logs/eco_$$step.log flow/scripts/eco.tcl || exit 1; \
 	done

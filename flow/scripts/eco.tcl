@@ -1,25 +1,65 @@
-# eco: slew, setup and hold repair on the routed block, one corner a session (ECO_STEP)
+# eco: slew, setup and hold repair on the routed block, one mode a session (ECO_STEP)
 #
 # The steps run in this order, each reading the database that the one before wrote:
-#   setup  (SS): slew on extracted wires, electrical repair, setup repair
-#   hold   (FF): hold repair
-#   typical (TT): hold repair at TT
-#   finish (SS): setup read again after the hold buffers, legalisation, and the global route of
-#                the changed nets (eco_placed.odb)
-# With SS, TT and FF in one session, csr_clk took the slow latency up to its gate at FF too, and
-# run 18's repair read hold at -194.0 ps where sign-off read -39.7. eco_route.tcl routes the changed
-# nets in detail in a session of its own.
+#   setup       (func, SS): slew on extracted wires, electrical repair, setup repair to a 5 ps margin
+#   hold        (func, SS and FF): hold repair at both corners, with the csr_clk paths left out
+#   hold_csr_ff (func, FF): hold repair of the csr_clk paths alone
+#   hold_csr_ss (func, SS): the same at SS
+#   shift_ff    (shift, FF): hold repair of the scan paths
+#   shift_ss    (shift, SS): the same at SS
+#   typical     (func, TT): hold repair at TT
+#   finish      (func, SS): setup repair
+#   final       (func, SS and FF): setup repair, then hold repair at both corners, the csr_clk
+#               paths' hold left out;
+#               legalisation, and the global route of the changed nets (eco_placed.odb)
+# Why the corners are split so:
+# - With SS and FF in one session, csr_clk, generated at its clock gate, takes the slow corner's
+#   latency up to the gate at FF too: run 18's repair read hold at -194.0 ps at FF where sign-off read
+#   -39.7, on the paths into csr_clk's registers. The sessions with both corners therefore leave the
+#   csr_clk paths' hold out, and sessions of one corner repair those alone.
+# - Hold repair keeps setup only at the corners loaded. In run 22's layout, FF alone, it put a delay
+#   cell of 120 ps at SS on the branch distance path that SS setup needed, and setup at SS went from
+#   -24.8 to -87.9 ps (ECO trial on run 22, run 27's record). With SS loaded beside FF the repair
+#   takes no such move.
+# - The last setup repair swaps threshold voltages, which shortens hold paths too, so hold is
+#   repaired again after it, with SS loaded to keep setup.
+# eco_route.tcl routes the changed nets in detail in a session of its own.
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set step $::env(ECO_STEP)
-set corner [dict get {setup SS hold FF typical TT finish SS} $step]
-set input [dict get {setup final hold eco_setup typical eco_hold finish eco_typical} $step]
+# name, mode, corners, hold paths timed (all, no_csr: those of csr_clk left out, csr: only those)
+set steps {
+  setup       func  SS      all
+  hold        func  {SS FF} no_csr
+  hold_csr_ff func  FF      csr
+  hold_csr_ss func  SS      csr
+  shift_ff    shift FF      all
+  shift_ss    shift SS      all
+  typical     func  TT      all
+  finish      func  SS      all
+  final       func  {SS FF} no_csr
+}
+set input final
+set found 0
+foreach {name mode corners paths} $steps {
+  if {$name eq $step} {
+    set found 1
+    break
+  }
+  set input eco_$name
+}
+if {!$found} {
+  error "ECO_STEP $step is not one of the ECO's steps"
+}
+set last_step [lindex $steps end-3]
 
 source $platform/liberty_suppressions.tcl
-define_corners $corner
-foreach file [liberty_files $corner] {
-  read_liberty -corner $corner $file
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
 }
 read_db $build/$input.odb
 source $platform/setRC.tcl
@@ -86,18 +126,34 @@ if {[llength $changed]} {
     $build/eco_changed.txt $build/eco_kept.spef >@ stdout
   set spef $build/eco_kept.spef
 }
-read_spef -corner $corner $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+if {$mode eq "func"} {
+  read_constraints constraints/func.sdc
+} else {
+  # In the shift mode the registers behind the clock gates are unclocked (the hold stage says why);
+  # their links are repaired in the functional steps.
+  read_sdc constraints/shift.sdc
+}
+if {$paths eq "no_csr"} {
+  set_false_path -hold -from [get_clocks csr_clk]
+  set_false_path -hold -to [get_clocks csr_clk]
+} elseif {$paths eq "csr"} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+}
 
 proc report_slack {title} {
-  set scene [sta::find_scene $::corner]
-  utl::info FLW 401 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
-    $title $::step $::corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
-    [llength [[ord::get_db_block] getInsts]]]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 401 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
+      $title "$::step ($::mode, $::paths)" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+      [llength [[ord::get_db_block] getInsts]]]
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 report_slack "start"
@@ -184,19 +240,26 @@ if {$step eq "setup"} {
   split_slow_nets
   report_check_types -max_slew -violators
   repair_design -slew_margin 5 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+} elseif {$step eq "finish"} {
   repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
-} elseif {$step eq "hold" || $step eq "typical"} {
+} else {
+  # The last step reads setup afresh first: a session's own figure after repair reads the nets of
+  # the cells that it resized from their placement, and the next session, reading their extracted
+  # wires again, found setup at SS 8.9 ps worse (run 22's layout, ECO trial in run 27's record).
+  if {$step eq $last_step} {
+    repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+    report_slack "setup repaired"
+  }
   # The platform bars the HB delay cells with every drive under 1 (*xp*). Hold repair may use them,
   # since it places each beside its endpoint: with buffers alone, run 19's trial put 5,553 buffers
   # on 845 repairs at FF (RSZ-0032 counts the repairs). The wires are extracted here, so a margin
-  # of 5 ps covers only the changed nets' routes.
+  # of 5 ps covers only the changed nets' routes; the last step repairs to 2 ps.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 5 -verbose
-} else {
-  repair_timing -setup -repair_tns 100 -max_iterations 500 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin [expr {$step eq $last_step ? 2 : 5}] -verbose
 }
 report_slack "repaired"
-if {$step ne "finish"} {
+if {$step ne $last_step} {
   write_db $build/eco_$step.odb
   exit
 }

@@ -36,14 +36,20 @@ proc report_slack {title} {
 # net loses its wires and gets a new global route, and the router runs again, five times at most.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-for {set attempt 1} {1} {incr attempt} {
+# An ECO that only swapped threshold voltages (same outline and pins) leaves every net with its wires,
+# and then the router is not started.
+set attempts [expr {[design_is_routed] ? 0 : 5}]
+if {!$attempts} {
+  puts "ECO route: every net keeps its wires, so detailed routing is not run"
+}
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+  if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
     error "Detailed routing of the ECO stopped: $message"
   }
   set slash [string last / $pin]
