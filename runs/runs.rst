@@ -247,3 +247,12 @@ Runs
      - not routed
      - not routed
      - 49,496 after the hold stage, 46% of the core; 177,684 cells
+   * - 27
+     - ``71fefa7`` (layout), ``c52fb2e`` (ECO steps tried on run 22)
+     - run 26's layout routed on 10 threads (0 violations, 2 h 43 min, 39.1 GB); ECO steps tried on run 22's routed layout; the ECO on run 27 lost with the build folder
+     - not read after routing; on run 22's layout the ECO's steps read -3.4 afresh after legalisation (-72.9 routed)
+     - not read
+     - not read after routing; -7.4 at FF on run 22's layout after the ECO's steps, read afresh
+     - 0 at global route (11.3%)
+     - 0 router violations, 0 antenna
+     - 49,496 routed, 46% of the core
