@@ -163,9 +163,11 @@ requirements, the specification and the run records, by reading; its findings ar
      - The clock tree stage repaired FF hold with SS loaded, so csr_clk carried the slow latency at FF
        and the repair inserted 15,211 buffers, stopping at -204 ps on misses that sign-off does not see.
      - serious
-     - A hold stage of its own, one corner a session: functional at FF, shift at FF and SS, then setup
-       at SS again.
-     - run 20: 7,797 hold cells against 15,211 (5,502 on scan links, 2,291 functional, 4 on ports)
+     - A hold stage of its own, in which csr_clk's hold paths are repaired one corner a session, so
+       that csr_clk takes each corner's own latency; the other hold paths are repaired with SS and FF
+       loaded together (C-8).
+     - run 20: 7,797 hold cells against 15,211 (5,502 on scan links, 2,291 functional, 4 on ports); run
+       28 (hold stage with both corners loaded)
    * - C-3
      - ``scan_in`` to the CSR block's scan inputs missed hold by 35.5 to 39.7 ps in both modes; the flow
        never timed the shift mode.
@@ -204,14 +206,26 @@ requirements, the specification and the run records, by reading; its findings ar
        that keep its own arrival; the gates' tree is removed.
      - run 23 (worst register-to-register path -73.0 to -28.9 ps at SS after the hold stage, estimated);
        run 26 (-20.5 ps)
+   * - C-8
+     - Hold repair keeps setup only at the corners that its session loads. At FF alone it put a delay
+       cell of 120 ps at SS on a branch distance path, and setup at SS went from -24.8 to -87.9 ps;
+       the setup repair at SS after it undid hold at FF (run 22 routed: -28.6 ps at FF after the hold
+       stage).
+     - serious
+     - The hold stage and the ECO repair hold with SS and FF loaded together, csr_clk's hold paths left
+       out there and repaired one corner a session; setup is repaired before the last hold repair.
+     - run 27 (ECO steps on run 22's routed layout: setup at SS kept at -20.2 ps through the hold
+       steps); run 28 (hold stage)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.
      - serious
-     - The ECO runs one corner a session: setup and slew at SS, hold at FF, hold at TT, setup at SS
-       again; a net that an earlier session changed is left out of the SPEF and keeps its estimate.
+     - The ECO never loads TT beside another corner, and repairs csr_clk's hold paths one corner a
+       session; the other hold paths are repaired with SS and FF loaded together (C-8); a net that an
+       earlier session changed is left out of the SPEF and keeps its estimate.
      - run 19: the ECO's sessions on run 16's routed database read -89.9 ps setup and -35.5 ps hold at
-       SS, and -39.7 ps hold at FF, sign-off's own figures of run 17
+       SS, and -39.7 ps hold at FF, sign-off's own figures of run 17; run 27 (the nine steps tried on
+       run 22's routed layout)
    * - CR-2
      - A two-stage multiplier bank moves its uses into the next tone's slots, an R read after stage 24
        outlives the context slot, and one more QR cycle breaks the lanes' spacing of 4 modulo 16.

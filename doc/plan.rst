@@ -470,9 +470,10 @@ The tree is built in six steps in the clock tree stage, all at SS:
    are left as built: feeding them from the net above their parent loaded that net, and its other
    leaves came 40 ps later still.
 #. The macros get branches of their own, built after the tree (below).
-#. Setup is repaired at SS. Hold is repaired in a later stage, one corner a session (below),
-   because with SS and FF loaded together ``csr_clk`` takes the slow latency up to its gate at FF
-   too, and the repair then inserts buffers for misses that do not exist.
+#. Setup is repaired at SS. Hold is repaired in a later stage (below). ``csr_clk``'s hold paths
+   are repaired there one corner a session, because with SS and FF loaded together ``csr_clk`` takes
+   the slow latency up to its gate at FF too, and the repair then inserts buffers for misses that do
+   not exist.
 
 A clock gate sits at the root of its own subtree, so it is clocked ahead of its registers by the
 subtree's delay, and its enable has that much less of the period. The chest input once had one gate
@@ -481,8 +482,13 @@ for each column of 96 flops, clocked about 215 ps ahead of them, and its enable,
 Each column now has four gates of 24 flops, placed among their leaves. The rxv slot gates met with
 15 ps in run 17 and keep one gate for each slot; every gate's enable is read again after the tree.
 
-The hold stage loads one corner a session: the functional mode at FF, the shift mode at FF and
-at SS, and then the functional mode at SS, where setup is repaired again. Hold repair may use the
+The hold stage repairs hold in six sessions. The functional mode's hold paths, those of csr_clk
+left out, are repaired with SS and FF loaded together, since repair keeps setup only at the corners
+that it loads: at FF alone it lengthened paths that setup at SS needed (run 27's ECO trials), and the
+setup repair at SS that followed undid hold at FF. csr_clk is generated at its clock gate, and with two
+corners loaded it takes the slow latency up to the gate at FF too, so its hold paths are repaired one
+corner a session, at FF and then SS. The shift mode follows at FF and at SS, and the last session,
+with SS and FF loaded, repairs setup and then hold once more. Hold repair may use the
 HB delay cells (each placed beside its endpoint), which the platform's list of barred cells leaves
 out with every drive under 1. From the tree stage on, repair may also size the scan flops and swap
 their threshold voltage. They are barred in synthesis only so that it does not use them, and run 21

@@ -27,17 +27,15 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/stamps/cts.sha256
 	$(call stage,cts)
 
-# Hold in each mode at the corner where it binds, one corner a session, and then setup at SS again
-hold_steps := func:FF shift:FF shift:SS func:SS
+# Hold in each mode at both corners, and setup at SS again, in the steps that flow/scripts/hold.tcl
+# gives, in its order
+hold_steps := func csr_ff csr_ss shift_ff shift_ss final
 $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/hold.sha256
-	input=cts; for step in $(hold_steps); do \
-	  mode=$${step%:*}; corner=$${step#*:}; output=hold_$${mode}_$$corner; \
-	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_IN=$$input HOLD_OUT=$$output \
-	    $(call timed,hold_'$$mode'_'$$corner') $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	    -log $(BUILD_DIR)/logs/$$output.log flow/scripts/hold.tcl || exit 1; \
-	  input=$$output; \
-	done; \
-	cp $(BUILD_DIR)/$$input.odb $@
+	for step in $(hold_steps); do \
+	  HOLD_STEP=$$step $(call timed,hold_'$$step') $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/hold_$$step.log flow/scripts/hold.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/hold_$(lastword $(hold_steps)).odb $@
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)

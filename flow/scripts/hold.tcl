@@ -1,20 +1,60 @@
-# hold: one mode at one corner a session (HOLD_MODE, HOLD_CORNER), from HOLD_IN to HOLD_OUT
+# hold: hold repair in both modes after the clock tree, one step a session (HOLD_STEP), each
+# reading the database that the one before wrote
 #
-# With two corners in one session, csr_clk takes the slow latency up to its gate at FF too, and
-# the repair then chases misses that sign-off, one corner at a time, does not see (15,211 hold
-# buffers in run 16). Each session here loads only the corner that sign-off reads.
+# The steps, in order:
+#   func     (func, SS and FF): hold repair at both corners, the csr_clk paths' hold left out
+#   csr_ff   (func, FF): hold repair of the csr_clk paths alone
+#   csr_ss   (func, SS): the same at SS
+#   shift_ff (shift, FF): hold repair of the scan paths
+#   shift_ss (shift, SS): the same at SS
+#   final    (func, SS and FF): setup repair, then hold repair at both corners, the csr_clk paths'
+#            hold left out
+# Why the corners are split so:
+# - With SS and FF in one session, csr_clk, generated at its clock gate, takes the slow corner's
+#   latency up to the gate at FF too, and the repair chases misses that sign-off, one corner at a
+#   time, does not see (15,211 hold buffers in run 16). Sessions with both corners therefore leave
+#   the csr_clk paths' hold out, and sessions of one corner repair those alone.
+# - Hold repair keeps setup only at the corners loaded. With FF alone it put delay cells on paths
+#   that setup at SS needed, and the setup repair at SS after it undid hold at FF: run 22's routed
+#   layout read -28.6 ps hold at FF, and the same order in the ECO took setup at SS from -24.8 to
+#   -87.9 ps (run 27's record). With SS loaded beside FF the repair takes no such move.
+# - Setup repair swaps threshold voltages, which shortens hold paths too, so the last step repairs
+#   hold again after it, with SS loaded to keep setup.
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set mode $::env(HOLD_MODE)
-set corner $::env(HOLD_CORNER)
+set step $::env(HOLD_STEP)
+# name, mode, corners, hold paths timed (all, no_csr: those of csr_clk left out, csr: only those)
+set steps {
+  func     func  {SS FF} no_csr
+  csr_ff   func  FF      csr
+  csr_ss   func  SS      csr
+  shift_ff shift FF      all
+  shift_ss shift SS      all
+  final    func  {SS FF} no_csr
+}
+set input cts
+set found 0
+foreach {name mode corners paths} $steps {
+  if {$name eq $step} {
+    set found 1
+    break
+  }
+  set input hold_$name
+}
+if {!$found} {
+  error "HOLD_STEP $step is not one of the hold stage's steps"
+}
+set last_step [lindex $steps end-3]
 
 source $platform/liberty_suppressions.tcl
-define_corners $corner
-foreach file [liberty_files $corner] {
-  read_liberty -corner $corner $file
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
 }
-read_db $build/$::env(HOLD_IN).odb
+read_db $build/$input.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -56,30 +96,42 @@ if {$mode eq "func"} {
   utl::info FLW 303 "Shift mode: [expr {[info exists unclocked] ? $unclocked : 0}] endpoints behind clock gates are untimed here"
 }
 
+if {$paths eq "no_csr"} {
+  set_false_path -hold -from [get_clocks csr_clk]
+  set_false_path -hold -to [get_clocks csr_clk]
+} elseif {$paths eq "csr"} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+}
+
 # wires, estimated with the constraints read
 estimate_parasitics -placement
 
 proc slack_line {label} {
-  set scene [sta::find_scene $::corner]
-  utl::info FLW 302 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
-    $label $::mode $::corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
-    [llength [[ord::get_db_block] getInsts]]]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 302 [format "%s, %s at %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
+      $label "$::step ($::mode, $::paths)" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+      [llength [[ord::get_db_block] getInsts]]]
+  }
 }
 slack_line before
 
 # repair
-# Hold is repaired at the corner given. The last session, func at SS, repairs setup instead,
-# since the hold buffers of the earlier sessions cost some of it. Its last sweep is skipped, as in
-# the tree stage.
+# Hold is repaired at the corners loaded. The last step first repairs setup, since the hold cells of
+# the earlier steps cost some of it; its last sweep is skipped, as in the tree stage.
 set reports $build/reports
-if {$mode eq "func" && $corner eq "SS"} {
+if {$step eq $last_step} {
   repair_timing -setup -repair_tns 5 -max_iterations 500 -skip_last_gasp -verbose
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/hold_stage_setup.rpt
-} else {
-  repair_timing -hold -hold_margin 10 -verbose
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/hold_${mode}_$corner.rpt
+  slack_line "setup repaired"
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes SS \
+    > $reports/hold_stage_setup.rpt
+}
+repair_timing -hold -hold_margin 10 -verbose
+foreach corner $corners {
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes $corner \
+    > $reports/hold_${step}_$corner.rpt
 }
 detailed_placement
 check_placement -verbose
@@ -87,4 +139,4 @@ estimate_parasitics -placement
 slack_line after
 report_design_area
 
-write_db $build/$::env(HOLD_OUT).odb
+write_db $build/hold_$step.odb

@@ -28,12 +28,14 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
   registers' mean, each channel's SRAMs hang on a branch tapped where their pins land on it, the
   clock gates hang on the registers' tree (so that paths into gated groups share most of their clock
   path and its derates), and a gated group of up to 32 registers hangs on one buffer beside its gate;
-- hold is repaired in a stage of its own, one corner a session, in both modes, with the HB delay
-  cells free; repair may size the scan flops once the chains are in;
+- hold is repaired in a stage of its own, in both modes, with SS and FF loaded together so that a
+  hold cell never costs setup at SS, and csr_clk's hold paths one corner a session (run 28); the HB
+  delay cells are free, and repair may size the scan flops once the chains are in;
 - every clock gate's test enable is on the scan enable tree, which now has three levels, and repair
   works to a fanout limit of 32;
 - the chest input has four clock gates a column (`d3b05ce`), for the enable that missed by 59 ps;
-- the ECO runs one corner a session, and `make signoff` judges the ECO's layout (`LAYOUT=eco`).
+- the ECO runs in nine sessions with the same split of corners (`c52fb2e`), and `make signoff`
+  judges the ECO's layout (`LAYOUT=eco`).
 
 Run 22 routed run 21's layout (the designed tree, before the gates moved) in 2 h 57 min on 10
 threads, with 0 router and 0 antenna violations at 46% (49,625 um2). On the flow's extraction it reads
@@ -155,9 +157,10 @@ minutes and routing 3 h 31 min, detailed routing alone 3 h 12 min and 39 GB; in 
 14 minutes and the whole sign-off run 3 h 45 min with `SIGNOFF_JOBS=12`, its processes holding about
 30 GB at most (the command 15.5 GB and one routing strip 14 GB, as read with ps).
 The routing stage needs most of a 48 GB machine's memory, so nothing else of size should run beside it.
-`make eco` runs the ECO on the routed database, one corner a session (setup at SS, hold at FF,
-hold at TT, setup at SS again, then legalisation and the global route of the changed nets), and routes
-the changed nets in detail. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
+`make eco` runs the ECO on the routed database in nine sessions (setup and slew at SS; hold at SS
+and FF together; csr_clk's hold at FF and at SS; the shift mode's hold at FF and at SS; hold at TT;
+setup at SS; setup and hold at SS and FF, then legalisation and the global route of the changed nets),
+and routes the changed nets in detail. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
 stage's instead, for the views, the own checks and the whole run alike. `make views` writes the
 hand-off views from the same layout, as the Banian-MSD integration notes describe.
 
