@@ -113,3 +113,11 @@ cell area) say nothing about ``place.odb``, which only ``make place`` and ``make
 A clean clone of ``71fefa7`` with an empty build folder and an empty home passed ``make ci
 THREADS=4`` in 1,286 s (21 min 26 s), with the machine's other work at that time being two short
 single-session reads.
+
+A clean clone of ``c52fb2e`` with an empty build folder and an empty home passed ``.ci/run`` with
+``THREADS=4`` in 642 s (10 min 42 s), on a new machine of the same kind, with the flow's synthesis,
+floorplan, grid, placement and clock tree stages of run 28 (10 threads) beside it. Synthesis took
+439 s there, and 440 s in the flow's own build, against 813 to 875 s on the earlier machines; CI's
+placement took 111 s, the grid stage 172 s and the function checks' mutants 557 s, beside synthesis.
+The lock check was not applicable in that clone, which has no locked limits beside it; ``signoff
+lock`` in the main checkout passed on the same day.

@@ -125,10 +125,6 @@ Open, each in `signoff/pending` and `runs/`:
   about 80 minutes on 10 threads, routing 2 h 57 min (run 22, 39 GB), the ECO's sessions 19
   minutes and its detailed route not yet measured (run 22's stopped after 31 minutes), the views
   about 15 minutes and the whole run 3 h 45 min (run 17);
-- CI takes about 21 to 22 minutes (1,331 s at the default of 10 threads on a clean clone of
-  `53cf0d0` with another job beside it, 1,286 s at 4 threads on a clean clone of `71fefa7`), against
-  the 20 aimed at. Synthesis alone takes 14 of them on
-  one core, and CI's placement and the early run on it about 7 more;
 - OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
   24); repair now skips that sweep.
 
@@ -142,8 +138,9 @@ the flow through global placement, then the floorplan check (and its check on a 
 `signoff run --early` on the placed database. CI's placement (`make global-place`) is the placement
 stage's session up to global placement, without its timing-driven mode and then legalized. It places
 the floorplan's database beside the power grid stage, whose supply checks must pass as well.
-`make ci-flow` runs the flow's part alone. CI takes about 22 minutes on 10 threads, most of it
-synthesis (see the CI run time record in `runs/`).
+`make ci-flow` runs the flow's part alone. CI took 642 s at 4 threads on a clean clone of `c52fb2e`
+(synthesis 439 s of it, on one core), with the flow's stages running beside it; on earlier machines,
+whose synthesis took 813 to 875 s, it took 1,286 to 1,331 s (see the CI run time record in `runs/`).
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views, then runs the
 whole sign-off in the background (`SIGNOFF_JOBS` jobs, `THREADS` by default) and the project's own
