@@ -242,21 +242,25 @@ if {$step eq "setup"} {
   repair_design -slew_margin 5 -verbose
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 } elseif {$step eq "finish"} {
-  repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+  # A session's own figure after repair reads the nets of the cells that it resized from their
+  # placement. Read afresh, the finish step's +0.2 ps was -8.7 ps and the final step's +0.1 ps was
+  # -3.4 ps (run 22's layout, ECO trial in run 27's record), so the two last setup repairs work to a
+  # margin of 10 ps.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 } else {
-  # The last step reads setup afresh first: a session's own figure after repair reads the nets of
-  # the cells that it resized from their placement, and the next session, reading their extracted
-  # wires again, found setup at SS 8.9 ps worse (run 22's layout, ECO trial in run 27's record).
+  # The last step reads setup afresh first, for the reason above, and repairs it to the same margin.
   if {$step eq $last_step} {
-    repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
     report_slack "setup repaired"
   }
   # The platform bars the HB delay cells with every drive under 1 (*xp*). Hold repair may use them,
   # since it places each beside its endpoint: with buffers alone, run 19's trial put 5,553 buffers
   # on 845 repairs at FF (RSZ-0032 counts the repairs). The wires are extracted here, so a margin
-  # of 5 ps covers only the changed nets' routes; the last step repairs to 2 ps.
+  # of 5 ps covers only the changed nets' routes. The last step once worked to 2 ps, and its
+  # legalised database, read afresh, missed hold at FF by 7.4 ps on the chest window (run 27's
+  # record); it now works to 5 ps as the others do.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin [expr {$step eq $last_step ? 2 : 5}] -verbose
+  repair_timing -hold -hold_margin 5 -verbose
 }
 report_slack "repaired"
 if {$step ne $last_step} {
