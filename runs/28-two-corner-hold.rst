@@ -1,0 +1,116 @@
+Run 28: the whole flow from an empty build folder, with hold repaired at SS and FF together
+===========================================================================================
+
+``make route THREADS=10`` and then ``make eco THREADS=10`` in the main checkout, from an empty build
+folder on a new machine of the same kind: synthesis to the clock tree with the scripts of
+``71fefa7`` (unchanged since), the hold stage of ``a58285a`` and the ECO of ``487795d``.
+
+Stages to the hold stage
+------------------------
+
+.. code-block:: text
+
+   synth: 440.03 s, 2049184 kB
+   floorplan: 11.68 s, 896012 kB
+   pdn: 180.11 s, 3221084 kB
+   place: 706.30 s, 3009500 kB
+   scan: 61.31 s, 1879540 kB
+   cts: 391.01 s, 2434400 kB
+   hold_func: 187.69 s, 3202544 kB
+   hold_csr_ff: 69.00 s, 2260096 kB
+   hold_csr_ss: 65.88 s, 2236760 kB
+   hold_shift_ff: 49.71 s, 2191256 kB
+   hold_shift_ss: 49.83 s, 2170812 kB
+   hold_final: 168.38 s, 3219468 kB
+
+Synthesis to the end of the hold stage took 2,380 s (40 min) on 10 threads, against about 80 minutes
+on the earlier machines. Placement and the tree read as in runs 20 and 26, to the 0.1 ps: placed
+-14.8 ps at SS (TNS -49.5 ps, ideal clocks), -29.5 ps after the tree (TNS -4,464.2 ps), the same
+balancing (806 delay buffers, registers' mean 556.1 ps) and the same SRAM channel taps.
+
+Hold stage
+----------
+
+.. code-block:: text
+
+   before, func (func, no_csr) at SS: setup -29.5 ps (TNS -4760.4 ps), hold -83.4 ps (TNS -25220.1 ps), 170852 cells
+   before, func (func, no_csr) at FF: setup 169.7 ps (TNS 0.0 ps), hold -61.0 ps (TNS -50134.5 ps), 170852 cells
+   [INFO RSZ-0046] Found 7812 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6751 hold buffers.
+   after, func (func, no_csr) at SS: setup -29.5 ps (TNS -4664.8 ps), hold 6.6 ps (TNS 0.0 ps), 177603 cells
+   after, func (func, no_csr) at FF: setup 169.7 ps (TNS 0.0 ps), hold 8.6 ps (TNS 0.0 ps), 177603 cells
+   before, csr_ff (func, csr) at FF: setup 177.8 ps (TNS 0.0 ps), hold -27.5 ps (TNS -356.7 ps), 177603 cells
+   [INFO RSZ-0032] Inserted 65 hold buffers.
+   after, csr_ff (func, csr) at FF: setup 177.8 ps (TNS 0.0 ps), hold 10.2 ps (TNS 0.0 ps), 177668 cells
+   after, csr_ss (func, csr) at SS: setup -29.5 ps (TNS -4527.6 ps), hold 29.9 ps (TNS 0.0 ps), 177668 cells
+   after, shift_ff (shift, all) at FF: setup 541.6 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), 177668 cells
+   after, shift_ss (shift, all) at SS: setup 189.8 ps (TNS 0.0 ps), hold 23.3 ps (TNS 0.0 ps), 177668 cells
+   [INFO RSZ-0051] Resized 1528 instances: 63 up, 0 up match, 0 down, 1465 VT
+   setup repaired, final (func, no_csr) at SS: setup -19.4 ps (TNS -1128.8 ps), hold -5.0 ps (TNS -5.0 ps), 177671 cells
+   setup repaired, final (func, no_csr) at FF: setup 175.0 ps (TNS 0.0 ps), hold 5.2 ps (TNS 0.0 ps), 177671 cells
+   [INFO RSZ-0032] Inserted 51 hold buffers.
+   after, final (func, no_csr) at SS: setup -19.5 ps (TNS -1128.5 ps), hold 10.2 ps (TNS 0.0 ps), 177722 cells
+   after, final (func, no_csr) at FF: setup 175.0 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), 177722 cells
+   Design area 49502 um^2 46% utilization.
+
+With SS loaded beside FF, the functional hold repair left setup at SS where the tree had left it
+(-29.5 ps; TNS -4.76 to -4.66 ns), and put in 6,751 hold cells, against 6,831 at FF alone in run 26. The
+last step's setup repair cost hold at SS on one endpoint (-5.0 ps, as in run 26), and the hold repair
+after it restored it with SS and FF loaded: the stage ends with hold met at both corners, which the
+order of run 26 did not read at FF after its setup repair. In all 6,867 hold cells; the stage took
+590 s on 10 threads.
+
+Worst 100 setup paths at SS after the hold stage, estimated wires, split by ``scripts/path_split.py``
+(cells include each flop's clock to output; skew is launch minus capture, derates included):
+
+.. code-block:: text
+
+      slack    cells   wires    skew  class  endpoint
+   -19.5400 870.4000 37.4400 86.9800  logic  u_detector.gen_branch[1].u_branch.u_distance.q[6]$_SDFF_PP1_
+   -18.9800 925.4700 19.9900 55.9100  logic  u_detector.u_rotate.y_component[4]$_SDFF_PN1_
+   -18.7700 924.5800 20.5000 55.9200  logic  u_detector.u_rotate.y_component[2]$_SDFF_PN1_
+   -17.0800 917.5600 36.6300 62.3800  logic  u_detector.gen_branch[1].u_branch.wide_sum[1][31]$_DFF_P_
+   ...
+   paths: logic 85
+
+Of the worst 100 paths, 85 run from register to register (the script leaves paths from ports out),
+and all 85 are long in logic (cells above 70% of the period): 822 to 944 ps of cells, 4 to 99 ps of
+wire and 56 to 96 ps lost to the clock. How much of the clock share is the derates on the branches
+below the common point, and how much is balancing, was not split.
+
+``scripts/clock_report.tcl`` on the hold database (estimated wires):
+
+.. code-block:: text
+
+   clk      SS    all registers    17771 pins,  518.0 to  621.3 ps, mean  559.1, skew 103.4
+   clk      SS    port registers    892 pins,  518.0 to  582.4 ps, mean  549.2, skew  64.4
+   clk      SS    SRAM clock pins     8 pins,  564.9 to  594.8 ps, mean  575.7, skew  29.9
+   clk      FF    all registers    17771 pins,  316.0 to  385.7 ps, mean  337.6, skew  69.7
+   clk      FF    port registers    892 pins,  317.2 to  357.9 ps, mean  332.5, skew  40.7
+   clk      FF    SRAM clock pins     8 pins,  357.1 to  369.3 ps, mean  363.2, skew  12.2
+
+The port registers lie 41.1 ps before to 23.3 ps after the registers' mean at SS (limit 50 ps), and the
+SRAM pins up to 35.7 ps after it, as in run 26.
+
+Routing
+-------
+
+.. code-block:: text
+
+   Total         13385436       1511937           11.30%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 43667.   (iteration 0, 17 min 53 s)
+   [INFO DRT-0199]   Number of violations = 5522.    (iteration 1, 21 min 36 s)
+   [INFO DRT-0199]   Number of violations = 3790.    (iteration 2, 13 min 59 s)
+   [INFO DRT-0199]   Number of violations = 101.     (iteration 3, 6 min 36 s)
+   [INFO DRT-0199]   Number of violations = 2.       (iteration 4, 53 s)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:06:00, elapsed time = 01:01:05, memory = 32357.17 (MB), peak = 37286.74 (MB)
+   Total wire length = 880709 um.   (M2 239,291  M3 356,816  M4 231,810  M5 33,870  M6 18,348  M7 570)
+   Total number of vias = 1649465.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 49502 um^2 46% utilization.
+   route: 4084.57 s, 38181620 kB
+
+The stage took 68 minutes on 10 threads (run 27: 2 h 43 min on the earlier machine, with the same
+violation counts to within 1%) and 38.2 GB at its peak. The router ended with 0 violations and no
+antenna violation, at 46% of the core. The picture is ``figures/route-run28.png``.
