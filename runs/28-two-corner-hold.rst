@@ -114,3 +114,66 @@ Routing
 The stage took 68 minutes on 10 threads (run 27: 2 h 43 min on the earlier machine, with the same
 violation counts to within 1%) and 38.2 GB at its peak. The router ended with 0 violations and no
 antenna violation, at 46% of the core. The picture is ``figures/route-run28.png``.
+
+Routed readings
+---------------
+
+One corner a session on the routing stage's database with its extraction (``final.spef``), the
+functional constraints as the flow reads them:
+
+.. code-block:: text
+
+   SS: setup -59.1 ps (TNS -3221.3 ps), hold -21.8 ps (TNS -371.6 ps)
+   FF: setup 211.8 ps (TNS 0.0 ps), hold -30.2 ps (TNS -932.6 ps)
+
+The worst setup paths routed are the QR engine's, into ``u_qr.normalize_re[0][*]``, where the hold
+stage's estimate had the worst ones in the branches and the rotation. The worst, from
+``u_qr.order[1][1]`` to ``u_qr.normalize_re[0][8]``, read +1.3 ps estimated and -59.1 ps routed:
+cells 842.9 to 858.9 ps, wires 47.6 to 70.7 ps, and the clock 87.2 to 103.6 ps, the capture leaf
+coming 69 ps earlier routed against 53 ps for the launch leaf. All 99 register-to-register paths of
+the worst 100 are long in logic. The hold misses at FF are on the chest port's window
+(``chest_tdata`` into ``u_chest_in.h_matrix``). On a sample of 1,556 signal nets (every hundredth
+with a plain name), the placement estimate's wire capacitance totals 1,382 fF against 1,354 fF
+extracted (median ratio 1.00, 90th percentile 1.21): the estimate is not biased on the whole, and the
+path figures moved with single wires and with the clock tree's own routes.
+
+ECO sessions
+------------
+
+.. code-block:: text
+
+   extract: 65.39 s
+   start, setup (func, all) at SS: setup -59.1 ps (TNS -3221.3 ps), hold -15.9 ps (TNS -181.6 ps), 177722 cells
+   slew: 1 nets split by 4 buffers
+   [INFO RSZ-0038] Inserted 21 buffers in 20 nets.
+   [INFO RSZ-0051] Resized 490 instances: 154 up, 0 up match, 0 down, 336 VT
+   repaired, setup (func, all) at SS: setup -19.9 ps (TNS -51.1 ps), hold -15.9 ps (TNS -181.6 ps), 177771 cells
+   start, hold (func, no_csr) at SS: setup -49.7 ps (TNS -134.0 ps), hold -17.7 ps (TNS -230.6 ps), 177771 cells
+   start, hold (func, no_csr) at FF: setup 193.9 ps (TNS 0.0 ps), hold -26.7 ps (TNS -686.2 ps), 177771 cells
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   repaired, hold (func, no_csr) at SS: setup -49.7 ps (TNS -169.9 ps), hold 5.1 ps (TNS 0.0 ps), 177916 cells
+   repaired, hold (func, no_csr) at FF: setup 193.9 ps (TNS 0.0 ps), hold 5.0 ps (TNS 0.0 ps), 177916 cells
+   start, hold_csr_ff (func, csr) at FF: setup 205.8 ps (TNS 0.0 ps), hold 8.9 ps (TNS 0.0 ps), 177916 cells
+   start, hold_csr_ss (func, csr) at SS: setup -49.7 ps (TNS -147.2 ps), hold 27.8 ps (TNS 0.0 ps), 177916 cells
+   start, shift_ff (shift, all) at FF: setup 543.7 ps (TNS 0.0 ps), hold 5.2 ps (TNS 0.0 ps), 177916 cells
+   repaired, shift_ss (shift, all) at SS: setup 138.2 ps (TNS 0.0 ps), hold 20.1 ps (TNS 0.0 ps), 177916 cells
+   start, typical (func, all) at TT: setup 138.2 ps (TNS 0.0 ps), hold -1.9 ps (TNS -4.3 ps), 177916 cells
+   repaired, typical (func, all) at TT: setup 138.2 ps (TNS 0.0 ps), hold 5.2 ps (TNS 0.0 ps), 177916 cells
+   start, finish (func, all) at SS: setup -49.7 ps (TNS -147.2 ps), hold 3.1 ps (TNS 0.0 ps), 177916 cells
+   repaired, finish (func, all) at SS: setup -19.9 ps (TNS -50.2 ps), hold 3.1 ps (TNS 0.0 ps), 177919 cells
+   start, final (func, no_csr) at SS: setup -3.8 ps (TNS -10.2 ps), hold 3.1 ps (TNS 0.0 ps), 177919 cells
+   start, final (func, no_csr) at FF: setup 193.9 ps (TNS 0.0 ps), hold -18.2 ps (TNS -260.2 ps), 177919 cells
+   setup repaired, final (func, no_csr) at SS: setup -19.9 ps (TNS -51.2 ps), hold 3.1 ps (TNS 0.0 ps), 177920 cells
+   repaired, final (func, no_csr) at FF: setup 193.9 ps (TNS 0.0 ps), hold 5.0 ps (TNS 0.0 ps), 177923 cells
+   ECO: 201 cells added, 1115 nets to route again
+   ECO: 31 new cells named rebufferN / 148 holdN / 2 cloneN / 1 load_slewN / 20 wireN / 4 eco_slew_N
+   Total         11516242         27092            0.24%             0 /  0 /  0
+
+The nine sessions took 1,340 s (22 min) on 10 threads, at most 6.9 GB. Setup repair at SS stops at
+-19.9 ps in each session that repairs it, on paths long in logic, and the readings between sessions
+move by up to 30 ps in both directions (the setup step's -19.9 ps read -49.7 ps in the next session;
+the finish step's -19.9 ps read -3.8 ps in the final one, whose own repair then read -19.9 ps again).
+Each session reads the nets that an earlier one changed from their placement; a likely cause, not
+checked, is that the resizer estimates the nets of every cell that it touches in the same way, so
+that which nets are estimated differs from one reading to the next. The ECO's readings are not sign-off figures; the ECO route's extraction
+and the whole run are. The ECO added 201 cells (run 22's: 455) and left 1,115 nets to route again.
