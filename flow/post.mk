@@ -37,8 +37,14 @@ $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/stamps/hold.sha256
 	done
 	cp $(BUILD_DIR)/hold_$(lastword $(hold_steps)).odb $@
 
+# A stage's detailed route must end without a violation: the router writes every violation left to
+# its report (empty when there is none), and the stage fails on a missing report or on any entry.
+drc_clean = test -f $(1) && ! grep -q 'violation type' $(1) || \
+  { echo "$(1): missing, or routing violations left: $$(grep -c 'violation type' $(1) 2>/dev/null)"; exit 1; }
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 	$(call stage,route)
+	$(call drc_clean,$(BUILD_DIR)/reports/route_drc.rpt)
 
 # The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
 # globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). make
@@ -52,8 +58,16 @@ $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha2
 	    -log $(BUILD_DIR)/logs/eco_$$step.log flow/scripts/eco.tcl || exit 1; \
 	done
 
+# Up to five attempts, each from eco_placed.odb; an attempt that stops on a pin without an access
+# point leaves eco_route.retry and adds the pin's net to eco_reroute.txt (flow/scripts/eco_route.tcl).
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.sha256
-	$(call stage,eco_route)
+	rm -f $(BUILD_DIR)/eco_reroute.txt $(BUILD_DIR)/eco_route.retry
+	for attempt in 1 2 3 4 5; do \
+	  $(call stage,eco_route) && break; \
+	  test -f $(BUILD_DIR)/eco_route.retry && test $$attempt -lt 5 || exit 1; \
+	  rm $(BUILD_DIR)/eco_route.retry; \
+	done
+	$(call drc_clean,$(BUILD_DIR)/reports/eco_drc.rpt)
 
 # hand-off views
 # They are written from the layout that sign-off judges (LAYOUT). One session a corner, SS first,

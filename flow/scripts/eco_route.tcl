@@ -32,37 +32,60 @@ proc report_slack {title} {
 
 # detailed route
 # The router can stop on a pin that has no access point left beside the ECO's cells (DRT-1231), on a
-# net that the ECO did not touch: run 22's route stopped after 31 minutes on a flop's SE pin. That
-# net loses its wires and gets a new global route, and the router runs again, five times at most.
+# net that the ECO did not touch: run 22's route stopped after 31 minutes on a flop's SE pin. Such a
+# net is written to eco_reroute.txt with the flag eco_route.retry, and the session stops; make runs
+# the stage again, five times at most, and each attempt starts from eco_placed.odb with the wires of
+# every net in eco_reroute.txt removed and routed globally again. Run 28 retried in the same session
+# instead, on a database that held the stopped attempt's partial work, and its second attempt ended
+# with 443 violations that no iteration could repair.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-# An ECO that only swapped threshold voltages (same outline and pins) leaves every net with its wires,
-# and then the router is not started.
-set attempts [expr {[design_is_routed] ? 0 : 5}]
-if {!$attempts} {
-  puts "ECO route: every net keeps its wires, so detailed routing is not run"
+set reroute_file $build/eco_reroute.txt
+set reroute {}
+if {[file exists $reroute_file]} {
+  set file [open $reroute_file]
+  set reroute [split [string trim [read $file]] \n]
+  close $file
 }
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_reroute.txt names $name, which is no net of eco_placed.odb"
   }
-  if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error "Detailed routing of the ECO stopped: $message"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "Detailed routing of the ECO stopped on $pin, which names no instance"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  puts "ECO route: attempt $attempt stopped on $pin; net [$net getName] is routed again"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+if {[llength $reroute]} {
+  puts "ECO route: [llength $reroute] nets routed again before this attempt: [join $reroute {, }]"
   global_route -verbose
+}
+# An ECO that only swapped threshold voltages (same outline and pins) leaves every net with its wires,
+# and then the router is not started.
+if {[design_is_routed]} {
+  puts "ECO route: every net keeps its wires, so detailed routing is not run"
+  set fp [open $reports/eco_drc.rpt w]
+  close $fp
+} else {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "Detailed routing of the ECO stopped: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Detailed routing of the ECO stopped on $pin, which names no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set file [open $reroute_file a]
+    puts $file [$net getName]
+    close $file
+    close [open $build/eco_route.retry w]
+    error "ECO route: stopped on $pin; net [$net getName] is added to eco_reroute.txt for the next attempt"
+  }
 }
 check_antennas -report_file $reports/eco_antenna.rpt
 if {![design_is_routed -verbose]} {
