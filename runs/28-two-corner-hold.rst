@@ -177,3 +177,58 @@ Each session reads the nets that an earlier one changed from their placement; a 
 checked, is that the resizer estimates the nets of every cell that it touches in the same way, so
 that which nets are estimated differs from one reading to the next. The ECO's readings are not sign-off figures; the ECO route's extraction
 and the whole run are. The ECO added 201 cells (run 22's: 455) and left 1,115 nets to route again.
+
+ECO route
+---------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3605.    (attempt 1, iteration 0, 17 min 15 s)
+   [INFO DRT-0199]   Number of violations = 495.     (attempt 1, iteration 1, 16 min 45 s)
+   [ERROR DRT-1231] Pin u_detector.u_normalize.u_u1_re.q\[1\]$_DFF_P_/SE does not have access point
+   ECO route: attempt 1 stopped on u_detector.u_normalize.u_u1_re.q\[1\]$_DFF_P_/SE; net scan_enable_leaf_137 is routed again
+   [INFO DRT-0199]   Number of violations = 4096.    (attempt 2, iteration 0, 18 min 41 s)
+   [INFO DRT-0199]   Number of violations = 936.
+   [INFO DRT-0199]   Number of violations = 887.
+   [INFO DRT-0199]   Number of violations = 455.
+   [INFO DRT-0199]   Number of violations = 443.     (iterations 4 to 64, each under a second)
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 49532 um^2 46% utilization.
+   eco_route: 5942.78 s, 40980892 kB
+
+The ECO's detailed route stopped on DRT-1231 in its third iteration, on the scan enable pin of a flop
+whose net the ECO had not touched, as in run 22. The retry of ``7add900`` removed that net's wires,
+routed it globally again and started the router again in the same session, on a database that held
+the stopped attempt's work. The second attempt ended at 443 violations (341 metal spacing, 60 shorts,
+25 end-of-line keep-out, 9 recheck, 5 end-of-line spacing, 3 cut spacing, all on M2 and spread over
+the block), which 60 iterations left as they were, and the stage wrote ``eco.odb`` without failing,
+since neither routing stage looked at the count. Both now fail on any violation left, and the ECO
+route's retry starts each attempt afresh from ``eco_placed.odb`` in a new session (``1dce9e9``); the
+check fails on this report (443) and on a missing one, and passes on the routing stage's (0). The
+ECO route of the new scripts has not run yet.
+
+ECO database, flow readings
+---------------------------
+
+One corner a session on ``eco.odb`` with the stage's extraction (``eco.spef``), despite its routing
+violations:
+
+.. code-block:: text
+
+   SS: setup -7.3 ps (TNS -24.7 ps), hold 5.3 ps (TNS 0.0 ps)
+   FF: setup 211.4 ps (TNS 0.0 ps), hold 1.4 ps (TNS 0.0 ps)
+   slew, capacitance, fanout: no violation at SS or at FF
+
+   slack   cells   wires    skew  class  endpoint
+   -7.3500 867.7000 39.3900 69.8900  logic  u_detector.gen_branch[1].u_branch.u_distance.q[6]$_SDFF_PP1_
+   -7.1100 907.6300 33.2900 58.3900  logic  u_detector.gen_branch[1].u_branch.wide_sum[1][31]$_DFF_P_
+   -2.7900 878.4000 28.8300 86.8500  logic  u_qr.g_argmin[1].u_argmin.least_norm[12]$_DFFE_PP_
+   -2.6700 878.4000 28.8000 86.7800  logic  u_qr.g_argmin[1].u_argmin.least_norm[14]$_DFFE_PP_
+   -1.5800 874.6400 39.3800 69.4800  logic  u_detector.gen_branch[1].u_branch.u_distance.q[12]$_SDFF_PP1_
+
+The ECO took setup at SS from -59.1 to -7.3 ps and hold at FF from -30.2 to +1.4 ps in the flow's
+reading. The setup misses left are the branch's distance sum, ``wide_sum`` into ``u_distance``, and
+the QR argmin, all long in logic. The stage's own timing report, with SS, TT and FF loaded in one
+session, reads -130.6 ps hold at SS and -171.0 ps at FF, which the one-corner readings above do
+not show; its figures are not used.
