@@ -6,7 +6,7 @@ diagonals and the detection order in eight `fakeram7_2048x39` SRAMs, and detects
 a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat ASAP7 block,
 `banian_msd`, to be closed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![routed layout, run 22](runs/figures/route-run22.png)
+![routed layout, run 28](runs/figures/route-run28.png)
 
 The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
 interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model
@@ -37,31 +37,32 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
 - the ECO runs in nine sessions with the same split of corners (`c52fb2e`), and `make signoff`
   judges the ECO's layout (`LAYOUT=eco`).
 
-Run 22 routed run 21's layout (the designed tree, before the gates moved) in 2 h 57 min on 10
-threads, with 0 router and 0 antenna violations at 46% (49,625 um2). On the flow's extraction it reads
--72.9 ps setup at SS (TNS -12.2 ns), within 0.1 ps of the hold stage's estimate, and -30.0 ps hold at
-SS and -28.6 ps at FF. The ECO's four sessions (19 minutes) then read +0.1 ps setup at SS, +5.0 ps
-hold at FF and -18.6 ps hold at SS, with 455 cells added, mostly by threshold-voltage swaps, and
-their global route had no overflow. Their detailed route stopped after 31 minutes on a pin
-without an access point (DRT-1231), on a net that the ECO had not touched. The stage now routes such
-a net again and retries (`7add900`). On run 22's database the retry caught that stop and began a
-second attempt, whose end is not known yet. No whole sign-off run has judged run 22.
+Run 28 (`make route` and `make eco` on 10 threads from an empty build folder, scripts of `a58285a`
+for the hold stage and `487795d` for the ECO) is the newest layout. Synthesis to the hold stage took
+40 minutes and routing 68 minutes on this machine, whose synthesis is about twice as fast as the
+earlier ones'. The hold stage, now with SS and FF loaded together, ended with hold met at both
+corners and -19.5 ps setup at SS, estimated. Routed, with 0 violations and 0 antenna at 46%
+(49,502 um2), it read -59.1 ps setup at SS (TNS -3.2 ns, the QR engine's normalize paths) and
+-30.2 ps hold at FF (the chest window) on the flow's extraction, one corner a session. The ECO's
+nine sessions (22 minutes, 201 cells added) took that to -7.3 ps setup at SS (TNS -24.7 ps, five
+endpoints on the branch distance sum and the QR argmin) and +1.4 ps hold at FF, with no slew or
+capacitance violation, read on the ECO route's extraction. But that route stopped on a pin without an
+access point (DRT-1231), and its retry in the same session ended with 443 routing violations on M2,
+which the stage let through. Both routing stages now fail on any violation left, and the retry starts
+afresh in a new session (`1dce9e9`); the ECO route of those scripts has not run. Run 27 routed run
+26's layout (the same tree and placement, the hold stage of `71fefa7`) with 0 violations; its ECO
+was lost with the build folder. The ECO's steps were tried on run 22's routed layout (run 27's
+record). The picture above is run 28's routed layout.
 
-The flow has moved on since run 21's layout (runs 23 to 26): with the gates on the registers' tree
-and the scan flops free to resize, the worst register-to-register path after the hold stage went
-from -73.0 to -20.5 ps at SS (estimated), and the chest clock gates' enables, which start at the
-500 ps port budget, stand at -20.3 ps. Synthesis with Booth multipliers and with a tighter ABC
-target was tried and not taken (run 24). The picture above is run 22's routed layout. The figures
-here come from run 17 (the whole run), run 22 (routing with the scripts of `0a91e01`, the ECO's
-sessions with those of `49ef67a`) and run 26 (`71fefa7`, kept in the build folder for the next
-routing).
+The figures here come from run 17 (the whole run), run 20 (placement and synthesis, which run 28
+repeats to the 0.1 ps) and run 28 (the flow's own readings, scripts of `a58285a` and `487795d`).
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
 The outline is fixed with it (`c999720`) and held by the goal `die_area_um2` (at most 111,210 um2):
 core 375.300 x 288.630 um (108,323 um2, 1.30:1), die 379.620 x 292.950 um, sized from the area after
-the clock tree and hold repair for 46%. Run 22 routed at 46% (49,625 um2), and run 26 stands at 46%
-after its hold stage (49,496 um2).
+the clock tree and hold repair for 46%. Run 28 routed at 46% (49,502 um2) and stands at 46% after
+its ECO (49,532 um2).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -73,11 +74,11 @@ after its hold stage (49,496 um2).
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15, 17) |
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -14.8 ps (TNS -49.5 ps), ideal clocks, repair stopped at its 500-iteration bound (run 15: -3.5 ps) | run 20, `a7436da` |
-| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 22 on the flow's extraction: -72.9 ps at SS (TNS -12.2 ns), +0.1 ps in the ECO's last session before its detailed route. Run 26 after its hold stage, estimated: -20.5 ps | signoff slack, run 17; runs 22, 26 |
-| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 22 on the flow's extraction: -28.6 ps at FF and -30.0 at SS, +5.0 ps at FF and -18.6 at SS in the ECO's sessions | signoff slack, run 17; run 22 |
+| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 28 on the flow's extraction, one corner a session: -59.1 ps at SS routed (TNS -3.2 ns), -7.3 ps after the ECO (TNS -24.7 ps, five endpoints: branch 1's distance sum and the QR argmin), on an ECO route that left 443 routing violations | signoff slack, run 17; run 28 |
+| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 28 on the flow's extraction, one corner a session: -30.2 ps at FF and -21.8 ps at SS routed (the chest window), +1.4 ps at FF and +5.3 ps at SS after the ECO | signoff slack, run 17; run 28 |
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
-| utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% routed in run 22 (49,625 um2); 46% after run 26's hold stage (49,496 um2) | floorplan check and sign-off placement, run 16; runs 22, 26 |
-| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 178,793 routed in run 22; 177,684 after run 26's hold stage (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 22, 26 |
+| utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% routed in run 28 (49,502 um2), 46% after its ECO (49,532 um2) | floorplan check and sign-off placement, run 16; run 28 |
+| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 177,722 routed in run 28, with 6,867 hold cells, and 177,923 after its ECO (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 28 |
 | pins | written order, south and west | held by the floorplan check on the routed design | run 16 |
 | routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used, runs 16 and 22); detailed route 0 violations (runs 16, 22); sign-off finds no net above M7 (run 17) | runs 16, 17, 22 |
 | DRC | clean | sign-off DRC passes on the 228 of 1,140 windows its deck drew, routing rules 0 violations, no open or short (run 17); router 0 violations, antenna 0 (runs 16, 22) | runs 16, 17, 22 |
@@ -85,8 +86,8 @@ after its hold stage (49,496 um2).
 | static IR drop | at most 3% per rail, fed at the M9 bumps | VDD 2.64% (18.5 mV), VSS 2.84% (19.9 mV) on the workload's power | signoff ir, run 17 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 | power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
-| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 22 on the flow's extraction: the scan enable tree's leaf inputs up to 393 ps at SS, repaired in the ECO's session; the tree has a third level from run 26 | signoff electrical, run 17; run 22 |
-| clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 26, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, run 17; `scripts/clock_report.tcl`, run 26 |
+| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 28 after the ECO, on the flow's extraction: no slew, capacitance or fanout violation at SS or FF | signoff electrical, run 17; run 28 |
+| clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 28, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, run 17; `scripts/clock_report.tcl`, run 28 |
 | register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
@@ -105,26 +106,28 @@ utilization bad cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
 - slack, electrical and clocks: run 17's misses stand until a whole run judges a rebuilt layout.
-  Run 22's routed figures and its ECO's session readings are above; its ECO layout has not been
-  judged by sign-off. The next layout is built to its hold stage in the build folder (run 26) and
-  must be routed, taken through the ECO and judged by `make signoff`;
-- the paths that are long in logic (cells 880 to 950 ps of the 1,000 ps period, runs 20 and 21) are
-  not re-pipelined. After the clock changes the worst register-to-register paths are within about
-  21 ps of closing, estimated, and the ECO closed run 22's in its sessions; the branches'
-  distance sum and the QR lanes' products lead;
-- the chest clock gates' enables (-20.3 ps, estimated) need the gates clocked later or the enable
-  formed earlier;
-- in run 26 the port registers lie 41.1 ps before to 23.3 ps after the mean at SS (limit 50, aim
-  40) and the SRAM pins up to 35.7 ps after it (aim 20), estimated; the register spread grew from
-  85.6 to 103.4 ps;
+  Run 28's routed and ECO readings are above; its ECO route left 443 routing violations, so it must
+  be routed again (`make eco` redoes only that stage, by its content stamp) and then judged by
+  `make signoff`;
+- the paths that are long in logic (cells 820 to 940 ps of the 1,000 ps period, runs 20, 21 and 28)
+  are not re-pipelined. After run 28's ECO the branch's distance sum (`wide_sum` into `u_distance`)
+  and the QR argmin miss by up to 7.3 ps at SS, and the ECO's setup repair stops on them in every
+  session. The worst QR normalize path lost 60 ps between the hold stage's estimate and the routed
+  extraction (16 ps in cells, 23 in wires, 16 in the clock; run 28), which the ECO recovered;
+- the ECO's session readings differ from one session to the next by up to 30 ps, in both directions
+  (run 28), so only the ECO route's extraction and sign-off tell where it ended;
+- the ECO route's own timing report loads SS, TT and FF in one session and reads hold that the
+  one-corner readings do not (-171.0 ps at FF against +1.4 ps in run 28); it is not used;
+- in run 28 the port registers lie 41.1 ps before to 23.3 ps after the mean at SS (limit 50, aim
+  40) and the SRAM pins up to 35.7 ps after it (aim 20), estimated; the register spread is 103.4 ps;
 - about 5,500 of the hold cells sit on scan links, because the chains are stitched by location before
   the tree; ordering the links after the tree is not done;
-- placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, run 20);
+- placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, runs 20, 28);
 - the cell count is about three times the first estimate of 50,000, so the branch count is 2;
-- `make signoff` from an empty build folder takes about 9 hours: synthesis to the hold stage takes
-  about 80 minutes on 10 threads, routing 2 h 57 min (run 22, 39 GB), the ECO's sessions 19
-  minutes and its detailed route not yet measured (run 22's stopped after 31 minutes), the views
-  about 15 minutes and the whole run 3 h 45 min (run 17);
+- `make signoff` from an empty build folder: on run 28's machine synthesis to the hold stage took
+  40 minutes on 10 threads, routing 68 minutes (38.2 GB), the ECO's sessions 22 minutes and its
+  detailed route 99 minutes with one retry (41.0 GB); the views (about 15 minutes) and the whole run
+  (3 h 45 min in run 17) were last timed on the earlier machines;
 - OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
   24); repair now skips that sweep.
 
