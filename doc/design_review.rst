@@ -215,7 +215,17 @@ requirements, the specification and the run records, by reading; its findings ar
      - The hold stage and the ECO repair hold with SS and FF loaded together, csr_clk's hold paths left
        out there and repaired one corner a session; setup is repaired before the last hold repair.
      - run 27 (ECO steps on run 22's routed layout: setup at SS kept at -20.2 ps through the hold
-       steps); run 28 (hold stage)
+       steps); run 28 (hold stage: setup at SS kept at -29.5 ps through the functional hold repair,
+       hold met at SS and FF at the stage's end)
+   * - C-9
+     - The ECO route's retry after DRT-1231 ran the router again in the same session, on a database
+       that held the stopped attempt's partial work; the second attempt ended with 443 violations
+       that no iteration repaired, and neither routing stage failed on violations left.
+     - serious
+     - Both routing stages fail on any violation in the router's report, or on a missing report; each
+       retry is a new session from the ECO's legalised database, with the stopped nets routed again.
+     - run 28 (the check fails on its ECO report, 443, and on a missing report, and passes on its
+       routing report); the ECO route of the new scripts has not run
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.

@@ -256,3 +256,12 @@ Runs
      - 0 at global route (11.3%)
      - 0 router violations, 0 antenna
      - 49,496 routed, 46% of the core
+   * - 28
+     - ``a58285a`` (hold stage), ``487795d`` (ECO), ``71fefa7`` (earlier stages)
+     - the whole flow from an empty build folder on 10 threads: hold with SS and FF loaded together, routing (0 violations, 68 min), the ECO's nine sessions and its route (443 violations left after a retry)
+     - -19.5 after the hold stage (estimated); -59.1 routed and extracted; -7.3 after the ECO (flow's extraction)
+     - -1.13 after the hold stage; -3.22 routed; -0.025 after the ECO
+     - +10.0 after the hold stage; -30.2 routed; +1.4 after the ECO
+     - 0 at global route (11.3%); 0 at the ECO's (0.24%)
+     - routing 0, antenna 0; ECO route 443
+     - 49,502 routed, 46% of the core; 6,867 hold cells; 201 cells added by the ECO
