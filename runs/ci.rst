@@ -121,3 +121,6 @@ floorplan, grid, placement and clock tree stages of run 28 (10 threads) beside i
 placement took 111 s, the grid stage 172 s and the function checks' mutants 557 s, beside synthesis.
 The lock check was not applicable in that clone, which has no locked limits beside it; ``signoff
 lock`` in the main checkout passed on the same day.
+
+A clean clone of ``b89a200`` passed ``.ci/run`` with ``THREADS=4`` in 716 s, with a sign-off timing run
+of run 28's layout beside it.
