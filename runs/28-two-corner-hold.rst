@@ -232,3 +232,42 @@ reading. The setup misses left are the branch's distance sum, ``wide_sum`` into 
 the QR argmin, all long in logic. The stage's own timing report, with SS, TT and FF loaded in one
 session, reads -130.6 ps hold at SS and -171.0 ps at FF, which the one-corner readings above do
 not show; its figures are not used.
+
+Sign-off on the ECO layout
+--------------------------
+
+``signoff run signoff/banian_msd.toml -D layout=eco --only slack,clocks,electrical -j 12`` with its own
+output folder, on the ECO database above (whose route left 443 violations), with the sign-off
+configuration and pending rows as committed at ``b89a200``; 29 minutes for slack and electrical, 47
+for clocks:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1739 s
+           fail pending/*: nothing fails under the pending row banian_msd:electrical: remove the row
+   OPEN  slack        39 of 42 items passed, 1740 s
+           fail setup/func/SS: -0.007348 ns (at least 0), u_detector.gen_branch[1].u_branch.wide_sum[0][7]$_DFF_P_/QN to u_detector.gen_branch[1].u_branch.u_distance.q[6]$_SDFF_PP1_/D; 10 of 36246 endpoints miss, by 0.02471 ns in all
+           fail hold/shift/TT: -0.001394 ns (at least 0), s_axil_araddr[4] to u_csr.s_axil_rdata[19]$_SDFFCE_PN0P_/D; 2 of 36244 endpoints miss, by 0.002717 ns in all
+           fail hold/shift/FF: -0.005928 ns (at least 0), s_axil_araddr[4] to u_csr.s_axil_rdata[18]$_SDFFCE_PN0P_/D; 6 of 36244 endpoints miss, by 0.02085 ns in all
+   OPEN  clocks       11 of 13 items passed, 2792 s
+           fail slew/func/TT: 116.17 ps (at most 60), u_chest_in.h_matrix[361]$_DFF_P_/CLK; 244 of 17874 pins over
+           fail slew/shift/TT: 116.17 ps (at most 60), u_chest_in.h_matrix[361]$_DFF_P_/CLK; 244 of 17874 pins over
+   figures: period_ns=1 setup_slack_ns=-0.007348 hold_slack_ns=-0.005928
+   port_skew/func/SS/clk: 0.036059 ns (at most 0.05); 0 of 892 port registers over
+   hold/func: SS 0.005321, TT 0.005282, FF 0.00483 ns
+   slew/func/SS: 0 pins over; worst 0.3035 ns (at most 0.32); capacitance/func/FF: worst 15.02 fF (at most 23.04)
+
+- Electrical passes every item of its own, so its pending row is removed (run 17: 98 pins over the
+  slew limit at SS).
+- The clocks group passes port skew at every corner (36.1 ps at SS against 50; run 17: 54.8 ps) and
+  fails clock pin slew at TT: 116.2 ps against the kit's 60 ps on 244 of 17,874 clock pins, worst on
+  the chest window's registers. Run 17 read 41.1 ps. The likely cause, not traced yet, is the gated
+  groups of up to 32 registers that hang on one buffer beside their gate since ``71fefa7``
+  (run 26), which the chest columns' gates are.
+- Slack: setup at SS misses by 7.3 ps on 10 endpoints of branch 1's distance sum and the QR argmin,
+  as the flow's reading said; hold in the functional mode is met at every corner; hold in shift
+  misses by 5.9 ps at FF and 1.4 ps at TT on 8 paths from ``s_axil_araddr`` into the CSR block's
+  read data, which the ECO's shift session at FF read at +5.2 ps.
+
+This is not a whole run and not on a layout without routing violations: the groups judged here must be
+judged again on the ECO route of ``1dce9e9``.
