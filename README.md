@@ -54,8 +54,12 @@ afresh in a new session (`1dce9e9`); the ECO route of those scripts has not run.
 was lost with the build folder. The ECO's steps were tried on run 22's routed layout (run 27's
 record). The picture above is run 28's routed layout.
 
-The figures here come from run 17 (the whole run), run 20 (placement and synthesis, which run 28
-repeats to the 0.1 ps) and run 28 (the flow's own readings, scripts of `a58285a` and `487795d`).
+Sign-off's slack, clocks and electrical groups judged run 28's ECO layout on their own: electrical
+passes, port skew passes (36.1 ps at SS), and setup at SS (-7.3 ps on 10 endpoints), hold in shift
+(-5.9 ps at FF) and clock pin slew at TT (116.2 ps against 60) are open. The figures here come from
+run 17 (the whole run), run 20 (placement and synthesis, which run 28 repeats to the 0.1 ps) and run
+28 (the flow's readings and that sign-off run; scripts of `a58285a` and `487795d`, configuration of
+`b89a200`).
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
@@ -74,8 +78,8 @@ its ECO (49,532 um2).
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15, 17) |
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -14.8 ps (TNS -49.5 ps), ideal clocks, repair stopped at its 500-iteration bound (run 15: -3.5 ps) | run 20, `a7436da` |
-| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 28 on the flow's extraction, one corner a session: -59.1 ps at SS routed (TNS -3.2 ns), -7.3 ps after the ECO (TNS -24.7 ps, five endpoints: branch 1's distance sum and the QR argmin), on an ECO route that left 443 routing violations | signoff slack, run 17; run 28 |
-| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 28 on the flow's extraction, one corner a session: -30.2 ps at FF and -21.8 ps at SS routed (the chest window), +1.4 ps at FF and +5.3 ps at SS after the ECO | signoff slack, run 17; run 28 |
+| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 28: -59.1 ps at SS routed (TNS -3.2 ns, the flow's extraction); after the ECO -7.3 ps at SS on 10 of 36,246 endpoints (TNS -24.7 ps; branch 1's distance sum and the QR argmin), met at TT and FF and in shift, read by sign-off's slack group on an ECO layout whose route left 443 routing violations | signoff slack, run 17; `signoff run --only slack,clocks,electrical`, run 28 |
+| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 28: -30.2 ps at FF and -21.8 ps at SS routed (the chest window, the flow's extraction); after the ECO, func met at SS (+5.3), TT (+5.3) and FF (+4.8), shift -5.9 ps at FF and -1.4 ps at TT on 8 paths from `s_axil_araddr` into the CSR read data, read by sign-off on the same layout | signoff slack, run 17; `signoff run --only`, run 28 |
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
 | utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% routed in run 28 (49,502 um2), 46% after its ECO (49,532 um2) | floorplan check and sign-off placement, run 16; run 28 |
 | cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 177,722 routed in run 28, with 6,867 hold cells, and 177,923 after its ECO (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 28 |
@@ -86,8 +90,8 @@ its ECO (49,532 um2).
 | static IR drop | at most 3% per rail, fed at the M9 bumps | VDD 2.64% (18.5 mV), VSS 2.84% (19.9 mV) on the workload's power | signoff ir, run 17 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 | power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
-| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 28 after the ECO, on the flow's extraction: no slew, capacitance or fanout violation at SS or FF | signoff electrical, run 17; run 28 |
-| clock tree | ports within 50 ps of the mean arrival | port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps (run 17). Run 28, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, run 17; `scripts/clock_report.tcl`, run 28 |
+| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 28 after the ECO: every electrical item passes (slew worst 303.5 ps at SS against 320, capacitance 15.0 fF against 23.0) | signoff electrical, run 17; `signoff run --only`, run 28 |
+| clock tree | ports within 50 ps of the mean arrival; clock pin slew at TT at most 60 ps | Run 28 after the ECO: port skew 36.1 ps at SS, 31.7 at TT, 29.4 at FF (0 of 892 over); clock pin slew 116.2 ps at TT on 244 of 17,874 pins (the chest window's registers). Run 17: port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps. Run 28, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, runs 17 and 28 (`--only`); `scripts/clock_report.tcl`, run 28 |
 | register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
@@ -105,10 +109,12 @@ SLVT share, the floorplan check (utilization, pin order, macros, scan chains) wi
 utilization bad cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
-- slack, electrical and clocks: run 17's misses stand until a whole run judges a rebuilt layout.
-  Run 28's routed and ECO readings are above; its ECO route left 443 routing violations, so it must
-  be routed again (`make eco` redoes only that stage, by its content stamp) and then judged by
-  `make signoff`;
+- slack and clocks: sign-off's groups on run 28's ECO layout (`--only slack,clocks,electrical`)
+  left setup at SS -7.3 ps on 10 endpoints, shift hold -5.9 ps at FF on the AXI read address, and
+  clock pin slew 116.2 ps at TT on 244 pins (limit 60; likely the gated groups that hang on one
+  buffer beside their gate, not traced); electrical passed and its pending row is gone. That layout's
+  ECO route left 443 routing violations, so it must be routed again (`make eco` redoes only that
+  stage, by its content stamp) and judged by a whole `make signoff`;
 - the paths that are long in logic (cells 820 to 940 ps of the 1,000 ps period, runs 20, 21 and 28)
   are not re-pipelined. After run 28's ECO the branch's distance sum (`wide_sum` into `u_distance`)
   and the QR argmin miss by up to 7.3 ps at SS, and the ECO's setup repair stops on them in every
