@@ -226,6 +226,21 @@ requirements, the specification and the run records, by reading; its findings ar
        retry is a new session from the ECO's legalised database, with the stopped nets routed again.
      - run 28 (the check fails on its ECO report, 443, and on a missing report, and passes on its
        routing report); the ECO route of the new scripts has not run
+   * - C-10
+     - Clock pin slew at TT of 116.2 ps against the kit's 60 ps on 244 of 17,874 clock pins, worst on the
+       chest window's registers (run 28's ECO layout; run 17 read 41.1 ps).
+     - serious
+     - Open. The likely cause, not traced, is the gated groups of up to 32 registers that hang on one
+       buffer beside their gate (run 26), which the chest columns' gates are; the fix is to size or
+       split those buffers for the slew limit and keep their arrival.
+     - run 28 (sign-off clocks group, ``--only``)
+   * - C-11
+     - Hold in shift at FF misses by 5.9 ps on 8 paths from ``s_axil_araddr`` into the CSR block's read
+       data, which the ECO's shift session at FF read at +5.2 ps (run 28).
+     - medium
+     - Open: the ECO's shift sessions repair to a 5 ps margin on readings that differ from sign-off's by
+       about 11 ps on these paths.
+     - run 28 (sign-off slack group, ``--only``)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.
