@@ -227,7 +227,7 @@ requirements, the specification and the run records, by reading; its findings ar
      - run 28 (the check fails on its ECO report, 443, and on a missing report, and passes on its
        routing report); the ECO route of the new scripts has not run
    * - C-10
-     - Clock pin slew at TT of 116.2 ps against the kit's 60 ps on 244 of 17,874 clock pins, worst on the
+     - Clock pin slew at TT of 116.2 ps against sign-off's 60 ps for ASAP7 on 244 of 17,874 clock pins, worst on the
        chest window's registers (run 28's ECO layout; run 17 read 41.1 ps).
      - serious
      - Open. The likely cause, not traced, is the gated groups of up to 32 registers that hang on one
