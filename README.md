@@ -99,7 +99,9 @@ the testbench with bit-exact LLRs, throughput and latency; coverage and mutants 
 traced and kept, none reachable at the ports); the four-state simulation; constraints by mode; the
 floorplan, power grid, placement, scan, clock tree and hold stages; routing of the frozen RTL on the
 frozen outline to a GDS with no router or antenna violation at 46.0% (run 16); `make signoff` end to
-end with its verdict (run 17); the hand-off views from the judged layout and the integration notes.
+end with its verdict (run 17); the hand-off views from the judged layout and the integration notes;
+CI within its 20 minutes (716 s at 4 threads on a clean clone of `b89a200`); sign-off's electrical
+group and its port skew items on run 28's ECO layout (`signoff run --only`).
 In run 17's whole run these groups pass: lock, design, size, structure, bench, coverage, equivalence,
 mutants, crossings, placement, gate-level simulation of every bench run, power grid, LVS, macros, DRC
 (on the windows its deck drew), parasitics, corners, power, IR drop, exceptions, constrained, sdc,
