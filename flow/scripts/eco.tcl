@@ -1,12 +1,14 @@
 # eco: slew, setup and hold repair on the routed block, one mode a session (ECO_STEP)
 #
 # The steps run in this order, each reading the database that the one before wrote:
-#   setup       (func, SS): slew on extracted wires, electrical repair, setup repair to a 5 ps margin
+#   clock       (func, TT): clock pins over 50 ps of slew get their sinks split among new buffers
+#   setup       (func, SS): slew on extracted wires, electrical repair, setup repair to a 5 ps margin,
+#               then a clock delay for each register that still misses, where its own paths allow
 #   hold        (func, SS and FF): hold repair at both corners, with the csr_clk paths left out
 #   hold_csr_ff (func, FF): hold repair of the csr_clk paths alone
 #   hold_csr_ss (func, SS): the same at SS
-#   shift_ff    (shift, FF): hold repair of the scan paths
-#   shift_ss    (shift, SS): the same at SS
+#   shift       (shift, SS, TT and FF): hold repair of the scan paths, then of the port paths alone
+#               to a 25 ps margin
 #   typical     (func, TT): hold repair at TT
 #   finish      (func, SS): setup repair
 #   final       (func, SS and FF): setup repair, then hold repair at both corners, the csr_clk
@@ -21,6 +23,11 @@
 #   cell of 120 ps at SS on the branch distance path that SS setup needed, and setup at SS went from
 #   -24.8 to -87.9 ps (ECO trial on run 22, run 27's record). With SS loaded beside FF the repair
 #   takes no such move.
+# - The port budgets are set against the register nearest the mean clock arrival at every corner
+#   loaded. Sign-off loads SS, TT and FF; the shift sessions of one corner each chose a register at
+#   that corner's mean, 19.4 ps later at FF than sign-off's, and read hold at +5.2 ps at FF where
+#   sign-off read -5.9 ps on s_axil_araddr (run 28). Shift mode has no csr_clk of its own, so its
+#   step loads the three corners as sign-off does.
 # - The last setup repair swaps threshold voltages, which shortens hold paths too, so hold is
 #   repaired again after it, with SS loaded to keep setup.
 # eco_route.tcl routes the changed nets in detail in a session of its own.
@@ -30,12 +37,12 @@ source [file join [file dirname [info script]] settings.tcl]
 set step $::env(ECO_STEP)
 # name, mode, corners, hold paths timed (all, no_csr: those of csr_clk left out, csr: only those)
 set steps {
+  clock       func  TT      all
   setup       func  SS      all
   hold        func  {SS FF} no_csr
   hold_csr_ff func  FF      csr
   hold_csr_ss func  SS      csr
-  shift_ff    shift FF      all
-  shift_ss    shift SS      all
+  shift       shift {SS TT FF} all
   typical     func  TT      all
   finish      func  SS      all
   final       func  {SS FF} no_csr
@@ -85,7 +92,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set state $build/eco_start.tcl
-if {$step eq "setup"} {
+if {$step eq [lindex $steps 0]} {
   remove_fillers
   set file [open $state w]
   foreach inst [$block getInsts] {
@@ -235,12 +242,161 @@ proc split_slow_nets {} {
   puts "slew: [dict size $nets] nets split by $count buffers"
 }
 
+# clock pin slew
+# Sign-off holds every register clock pin to 60 ps of slew at TT. The small gated groups of the tree
+# stage hang up to 32 registers on one buffer beside their gate, and the chest window's groups
+# spread their 24 registers over about 70 by 44 um: run 28 read up to 116.2 ps at TT on 244 pins of
+# those 16 nets. Each clock net with a register pin over 50 ps here (10 ps kept for the new wires'
+# routes) gets its sinks cut in halves across the longer side of their box until a part spans at
+# most 60 um (width plus height) and 12 sinks, and each part gets a BUFx8 at its centre, driven by
+# the net's own driver. The new level costs about what the shorter wires save, so the registers'
+# arrival moves little; the steps after this one repair setup and hold around it.
+proc clock_slow_nets {limit} {
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    # the property is in the session's time unit, ps
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
+}
+proc cut_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($w + $h <= 60.0 && [llength $sinks] <= 12) || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set index [expr {$w >= $h ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_sinks [lrange $sorted 0 [expr {$half - 1}]]] [cut_sinks [lrange $sorted $half end]]]
+}
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  set nets [clock_slow_nets 50.0]
+  dict for {name net} $nets {
+    set sinks {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
+      set box [$inst getBBox]
+      lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    }
+    set parts [cut_sinks $sinks]
+    puts "clock slew: net $name, [llength $sinks] sinks in [llength $parts] parts"
+    if {[llength $parts] < 2} {
+      continue
+    }
+    foreach part $parts {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink $part {
+        lassign $sink pin x y
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      incr count
+      set n [llength $part]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pins \
+        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+        -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+    }
+  }
+  puts "clock slew: [dict size $nets] nets split by $count buffers"
+  set left [clock_slow_nets 50.0]
+  puts "clock slew: [dict size $left] nets with a register clock pin over 50 ps after the split (estimated wires)"
+}
+
+# clock delay for the registers that still miss
+# Setup repair stops on paths long in logic: run 28's sign-off left branch 1's distance sum and the
+# QR argmin at up to -7.3 ps at SS, while those registers' own paths had 47 to 310 ps left. Each
+# register whose D still misses the 5 ps margin after repair, and whose paths from Q keep at least
+# 40 ps, gets a BUFx2 between its clock net and its clock pin, at the register: its clock arrives
+# later by the buffer, about 15 ps at SS. The hold steps after this one repair the register's
+# inputs for the later clock, and the last step checks setup again. Port registers are left out, as
+# the port budgets are set against the registers' mean arrival.
+proc delay_late_registers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    lappend rows [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
+      [get_property $path slack]]
+  }
+  set count 0
+  set seen [dict create]
+  foreach row $rows {
+    lassign $row endpoint startpoint slack
+    set slash [string last / $endpoint]
+    if {$slash < 0 || [string first / $startpoint] < 0} {
+      continue
+    }
+    set name [string range $endpoint 0 [expr {$slash - 1}]]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set clock_pin [get_pins -quiet $name/CLK]
+    set out [get_pins -quiet $name/QN]
+    if {![llength $out]} {
+      set out [get_pins -quiet $name/Q]
+    }
+    if {![llength $clock_pin] || ![llength $out]} {
+      continue
+    }
+    set down [find_timing_paths -path_delay max -from $out -group_path_count 1]
+    if {![llength $down]} {
+      continue
+    }
+    set down_slack [get_property $down slack]
+    set down_end [get_full_name [get_property $down endpoint]]
+    set to_port [llength [find_timing_paths -path_delay max -from $out -to [all_outputs] -group_path_count 1]]
+    set from_port [llength [find_timing_paths -path_delay max -from [all_inputs] -to [get_pins $endpoint] -group_path_count 1]]
+    if {$to_port || $from_port} {
+      puts [format "clock delay: %s at %.1f ps left as is, a port register" $name $slack]
+      continue
+    }
+    if {$down_slack < 40.0} {
+      puts [format "clock delay: %s at %.1f ps left as is, its own paths keep %.1f ps to %s" $name $slack $down_slack $down_end]
+      continue
+    }
+    set inst [$block findInst [db_name $name]]
+    set box [$inst getBBox]
+    incr count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
+      -buffer_name eco_clock_delay_$count -net_name eco_clock_delay_net_$count
+    puts [format "clock delay: %s at %.1f ps delayed, its own paths kept %.1f ps" $name $slack $down_slack]
+  }
+  puts "clock delay: $count registers"
+}
+
 # repair
-if {$step eq "setup"} {
+if {$step eq "clock"} {
+  split_clock_nets
+} elseif {$step eq "setup"} {
   split_slow_nets
   report_check_types -max_slew -violators
   repair_design -slew_margin 5 -verbose
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+  report_slack "setup repaired"
+  delay_late_registers
 } elseif {$step eq "finish"} {
   # A session's own figure after repair reads the nets of the cells that it resized from their
   # placement. Read afresh, the finish step's +0.2 ps was -8.7 ps and the final step's +0.1 ps was
@@ -261,6 +417,18 @@ if {$step eq "setup"} {
   # record); it now works to 5 ps as the others do.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -verbose
+  if {$step eq "shift"} {
+    # Port paths in shift. Their budgets are set against the register nearest the mean clock
+    # arrival at every corner, and that register is chosen afresh from each reading's arrivals: with
+    # the same three corners loaded, this session chose u_qr.input_re[2][44] where sign-off's own
+    # extraction chose u_qr.g_lane[1].u_project.update_re_im[0][12], 19.4 ps before the mean at FF,
+    # and s_axil_araddr's paths into the CSR read data read +5.2 ps here against -5.9 ps in sign-off
+    # (run 28). With every path from a register left out, the paths from the ports are repaired again
+    # to a margin of 25 ps, which covers that choice.
+    report_slack "all paths repaired"
+    set_false_path -hold -from [all_registers]
+    repair_timing -hold -hold_margin 25 -verbose
+  }
 }
 report_slack "repaired"
 if {$step ne $last_step} {
