@@ -265,3 +265,12 @@ Runs
      - 0 at global route (11.3%); 0 at the ECO's (0.24%)
      - routing 0, antenna 0; ECO route 443
      - 49,502 routed, 46% of the core; 6,867 hold cells; 201 cells added by the ECO
+   * - 29
+     - ``726edfb`` (ECO), run 28's stages to routing
+     - the ECO anew on run 28's routed layout with a clock slew step, clock delays for the last setup misses and port hold in shift at three corners; its route (0 violations after one fresh-session retry); the whole ``make signoff``: SIGNOFF OPEN
+     - -3.4 in the ECO's last session; -18.0 in sign-off (14 chest gate enables)
+     - -0.130 in sign-off
+     - +5.0 in the ECO's last session; -7.8 in sign-off (the chest window, func)
+     - 0 at the ECO's global route (0.30%)
+     - ECO route 0, antenna 0; sign-off DRC passes
+     - 49,543 routed, 46% of the core; 284 cells added by the ECO
