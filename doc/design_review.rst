@@ -230,17 +230,35 @@ requirements, the specification and the run records, by reading; its findings ar
      - Clock pin slew at TT of 116.2 ps against sign-off's 60 ps for ASAP7 on 244 of 17,874 clock pins, worst on the
        chest window's registers (run 28's ECO layout; run 17 read 41.1 ps).
      - serious
-     - Open. The likely cause, not traced, is the gated groups of up to 32 registers that hang on one
-       buffer beside their gate (run 26), which the chest columns' gates are; the fix is to size or
-       split those buffers for the slew limit and keep their arrival.
-     - run 28 (sign-off clocks group, ``--only``)
+     - Traced in run 29: every pin over 60 ps lay on the chest window's 16 gated groups, 24 or 25
+       registers each on one BUFx12, spread over 54 to 73 by 41 to 44 um. The ECO's clock step cut
+       those nets into 47 parts, each on a BUFx8 at its centre; the slew items pass. The level that it
+       adds made C-12, so the cut is to move into the tree stage.
+     - run 29 (whole sign-off run: clocks slew items pass at TT in both modes)
    * - C-11
      - Hold in shift at FF misses by 5.9 ps on 8 paths from ``s_axil_araddr`` into the CSR block's read
        data, which the ECO's shift session at FF read at +5.2 ps (run 28).
      - medium
-     - Open: the ECO's shift sessions repair to a 5 ps margin on readings that differ from sign-off's by
-       about 11 ps on these paths.
-     - run 28 (sign-off slack group, ``--only``)
+     - Open. Run 29's ECO loaded SS, TT and FF in its shift step and repaired every path from a port
+       again to 25 ps (14 endpoints, 13 cells), yet sign-off read the same path at -5.8 ps at FF: the
+       flow's reading of these port paths differs from sign-off's by about 31 ps. Sign-off's port
+       budget at FF is set against ``u_qr.entry_im[6][69]``, 279.7 ps, against a mean of about
+       299 ps; which register the flow's session took was not read. Not traced further.
+     - runs 28 and 29 (sign-off slack group)
+   * - C-12
+     - Run 29's ECO cut the chest window's 16 gated-group nets with a BUFx8 level below the group
+       buffer. That level put the window's registers about 25 ps later at FF (group buffer 302.5 ps,
+       BUFx8 327.5 ps, register 335.2 ps at FF), so the hold paths from ``chest_tdata`` into them
+       missed by up to 7.8 ps at FF in func (28 endpoints) and 7.7 ps in shift (32), and a scan link
+       into ``h_matrix[78]`` by 2.5 ps at TT. The chest gates' enables from ``chest_tvalid`` missed
+       setup by 18.0 ps at SS (14 endpoints), cause not traced. The same level took port skew at SS to
+       57.3 ps against 50 (18 of 892 port registers, ``h_matrix[13]`` at 550.8 ps against a mean of
+       493.5 ps).
+     - serious
+     - Open. The ECO read the new nets with placement estimates and found no such miss. The split
+       belongs in the tree stage, where the balancing accounts for the level (parts driven by the
+       gate itself or a level counted in the targets), not in the ECO.
+     - run 29 (whole sign-off run)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.
