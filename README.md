@@ -6,7 +6,7 @@ diagonals and the detection order in eight `fakeram7_2048x39` SRAMs, and detects
 a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat ASAP7 block,
 `banian_msd`, to be closed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![routed layout, run 28](runs/figures/route-run28.png)
+![ECO layout, run 29](runs/figures/eco-run29.png)
 
 The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
 interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model
@@ -14,16 +14,20 @@ is `model/msd_model.py`, and `runs/` records every run that decided something.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run is run 17 (`make signoff` on a clean clone of
-`ceb8874`, run 16's layout): SIGNOFF OPEN, 24 groups pass, and rtl, slack, clocks and electrical
-failed. Each of the four was traced to its cause, and the fixes are in the flow and the RTL:
+**Not signed off.** The last whole sign-off run is run 29 (`make signoff THREADS=10 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record` in the main checkout at `726edfb`, on run 28's stages up to routing and a new
+ECO): SIGNOFF FAIL. 25 groups pass, the rtl group among them for the first time on a routed layout (7
+of 7 items), and electrical, power, DRC, LVS and routing; slack and clocks are open, and ir failed
+(VSS 3.04% against 3%), which had no pending row and has one now (below and in `signoff/pending`).
+Every project check passed in the same `make signoff`. Run 17 (run 16's layout) had failed rtl, slack, clocks and electrical. Each of the
+four was traced to its cause, and the fixes are in the flow and the RTL:
 
 - the register comparison: synthesis maps the unpacked arrays to flip-flops right after the
   frontend, and bit 0 of the sliced real levels, always 1, is no longer registered (`a7436da`). The
   rtl group passes on run 20's own synthesis (`signoff run -D layout=synth --only rtl`, 7 of 7 items,
   1,960 s): 18,111 of 18,168 registers proved, 57 compared on 64 x 20,000 random cycles without a
-  difference, and 424 of 424 SRAM inputs. Its pending row is gone; the routed layout has not been
-  through it;
+  difference, and 424 of 424 SRAM inputs. It passes on run 29's routed ECO layout as well (7 of 7
+  items in the whole run);
 - the clock tree is designed (`951a2eb`, `49ef67a`, `71fefa7`): early leaves are delayed to the
   registers' mean, each channel's SRAMs hang on a branch tapped where their pins land on it, the
   clock gates hang on the registers' tree (so that paths into gated groups share most of their clock
@@ -34,32 +38,42 @@ failed. Each of the four was traced to its cause, and the fixes are in the flow 
 - every clock gate's test enable is on the scan enable tree, which now has three levels, and repair
   works to a fanout limit of 32;
 - the chest input has four clock gates a column (`d3b05ce`), for the enable that missed by 59 ps;
-- the ECO runs in nine sessions with the same split of corners (`c52fb2e`), and `make signoff`
-  judges the ECO's layout (`LAYOUT=eco`).
+- the ECO runs in nine sessions with the same split of corners (`c52fb2e`, `726edfb`), and `make
+  signoff` judges the ECO's layout (`LAYOUT=eco`).
 
 Run 28 (`make route` and `make eco` on 10 threads from an empty build folder, scripts of `a58285a`
-for the hold stage and `487795d` for the ECO) is the newest layout. Synthesis to the hold stage took
-40 minutes and routing 68 minutes on this machine, whose synthesis is about twice as fast as the
-earlier ones'. The hold stage, now with SS and FF loaded together, ended with hold met at both
-corners and -19.5 ps setup at SS, estimated. Routed, with 0 violations and 0 antenna at 46%
-(49,502 um2), it read -59.1 ps setup at SS (TNS -3.2 ns, the QR engine's normalize paths) and
--30.2 ps hold at FF (the chest window) on the flow's extraction, one corner a session. The ECO's
-nine sessions (22 minutes, 201 cells added) took that to -7.3 ps setup at SS (TNS -24.7 ps, five
-endpoints on the branch distance sum and the QR argmin) and +1.4 ps hold at FF, with no slew or
-capacitance violation, read on the ECO route's extraction. But that route stopped on a pin without an
-access point (DRT-1231), and its retry in the same session ended with 443 routing violations on M2,
-which the stage let through. Both routing stages now fail on any violation left, and the retry starts
-afresh in a new session (`1dce9e9`); the ECO route of those scripts has not run. Run 27 routed run
-26's layout (the same tree and placement, the hold stage of `71fefa7`) with 0 violations; its ECO
-was lost with the build folder. The ECO's steps were tried on run 22's routed layout (run 27's
-record). The picture above is run 28's routed layout.
+for the hold stage and `487795d` for the ECO) built the newest routed layout: synthesis to the hold
+stage in 40 minutes, routing in 68 minutes with 0 violations and 0 antenna at 46% (49,502 um2). Routed,
+it read -59.1 ps setup at SS and -30.2 ps hold at FF on the flow's extraction. Its ECO route ended with
+443 routing violations, and sign-off's slack, clocks and electrical groups on that layout
+(`--only`) left setup -7.3 ps at SS, shift hold -5.9 ps at FF and clock pin slew 116.2 ps at TT.
 
-Sign-off's slack, clocks and electrical groups judged run 28's ECO layout on their own: electrical
-passes, port skew passes (36.1 ps at SS), and setup at SS (-7.3 ps on 10 endpoints), hold in shift
-(-5.9 ps at FF) and clock pin slew at TT (116.2 ps against 60) are open. The figures here come from
-run 17 (the whole run), run 20 (placement and synthesis, which run 28 repeats to the 0.1 ps) and run
-28 (the flow's readings and that sign-off run; scripts of `a58285a` and `487795d`, configuration of
-`b89a200`).
+Run 29 redid the ECO on run 28's routed layout with three changes (`726edfb`): a first step that
+splits every clock net with a register pin over 50 ps of slew at TT (the chest window's 16 gated
+groups, 47 BUFx8), a clock delay (BUFx2) on each register that still misses setup where the paths from
+it keep 40 ps (17 registers in branch 1), and the shift mode's hold repair with SS, TT and FF loaded
+and the port paths repaired again to 25 ps. The ECO's sessions took 24 minutes and added 284 cells; its
+route stopped once on a pin without an access point (DRT-1231) and the fresh-session retry ended with
+0 violations and 0 antenna (85 minutes in all, 40.0 GB). 49,543 um2, 46%. The whole run then read:
+
+- setup -18.0 ps at SS on 19 endpoints (TNS -129.6 ps): 14 chest gate enables from `chest_tvalid`
+  (cause not traced) and five paths of -0.3 to -2.7 ps (the QR argmin, branch 1's energy, a QR
+  projection, `chest_tvalid` into `channel_failed`). Branch 1's distance sum, run 28's worst, passes;
+- hold -7.8 ps at FF (28 endpoints in func, 32 in shift) on the chest window, whose registers the
+  clock step's BUFx8 level made about 25 ps later at FF; the ECO had read those nets on placement
+  estimates. `s_axil_araddr` into the CSR read data still misses by 5.8 ps at FF in shift, which
+  the ECO's port repair read about 31 ps higher (not traced);
+- static IR drop on VSS 3.04% against 3% (21.3 mV at `clkbuf_5_0_0_clk_regs`, a clock tree buffer
+  at (92.3, 21.6) um beside the chest window); VDD 2.75%. Run 17 read 2.84% and 2.64%; how much of the
+  rise the ECO's 64 clock buffers make was not read;
+- clock pin slew passes at TT in both modes (run 28: 116.2 ps on 244 pins), but port skew at SS is
+  57.3 ps against 50 on 18 of 892 port registers, the chest window's, made by the same level.
+
+The clock step belongs in the tree stage, where the balancing counts its level; moving it there
+re-runs the tree, hold and routing stages. The picture above is run 29's ECO layout. The figures here
+come from run 17 (the whole run on run 16's layout), run 20 (placement and synthesis, which run 28
+repeats to the 0.1 ps), run 28 (the flow's stages and readings) and run 29 (the ECO of `726edfb` and
+the whole run).
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
@@ -78,64 +92,69 @@ its ECO (49,532 um2).
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15, 17) |
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -14.8 ps (TNS -49.5 ps), ideal clocks, repair stopped at its 500-iteration bound (run 15: -3.5 ps) | run 20, `a7436da` |
-| setup, routed, extracted | no negative slack | -89.9 ps at SS in func (1,179 endpoints, TNS -32.2 ns; QR reciprocal square root to the column registers); met at TT (+80.9) and FF (+155.9), and in shift (run 17). Run 28: -59.1 ps at SS routed (TNS -3.2 ns, the flow's extraction); after the ECO -7.3 ps at SS on 10 of 36,246 endpoints (TNS -24.7 ps; branch 1's distance sum and the QR argmin), met at TT and FF and in shift, read by sign-off's slack group on an ECO layout whose route left 443 routing violations | signoff slack, run 17; `signoff run --only slack,clocks,electrical`, run 28 |
-| hold, routed, extracted | no negative slack | -39.7 ps at FF, -37.0 at TT, -35.5 at SS (scan_in ports into the CSR block's scan inputs; SRAM 5's write data -30.8 ps at FF); shift the same (run 17). Run 28: -30.2 ps at FF and -21.8 ps at SS routed (the chest window, the flow's extraction); after the ECO, func met at SS (+5.3), TT (+5.3) and FF (+4.8), shift -5.9 ps at FF and -1.4 ps at TT on 8 paths from `s_axil_araddr` into the CSR read data, read by sign-off on the same layout | signoff slack, run 17; `signoff run --only`, run 28 |
+| setup, routed, extracted | no negative slack | Run 29 (whole run): -18.0 ps at SS in func on 19 of 36,246 endpoints (TNS -129.6 ps): 14 chest gate enables from `chest_tvalid`, and -0.3 to -2.7 ps on the QR argmin, branch 1's energy, a QR projection and `chest_tvalid` into `channel_failed`; met at TT and FF and in shift. Run 28 (`--only`): -7.3 ps at SS (branch 1's distance sum, which passes in run 29). Run 17: -89.9 ps at SS | signoff slack, runs 17, 28 and 29 |
+| hold, routed, extracted | no negative slack | Run 29 (whole run): -7.8 ps at FF in func (28 endpoints) and -7.7 ps in shift (32), `chest_tdata` and the QR's input registers into `u_chest_in.h_matrix`, whose clock the ECO's clock step made later; in shift also `s_axil_araddr` and `s_axil_awaddr` into the CSR block (-5.8 ps); -2.0 ps at SS and -2.5 ps at TT on a scan link into `h_matrix[78]`. Run 28 (`--only`): func met at every corner, shift -5.9 ps at FF. Run 17: -39.7 ps at FF | signoff slack, runs 17, 28 and 29 |
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
-| utilization | 46% at about 1.3:1 | 46.0% routed on the 375.3 x 288.63 um core (1.30:1) (run 16); 46% routed in run 28 (49,502 um2), 46% after its ECO (49,532 um2) | floorplan check and sign-off placement, run 16; run 28 |
-| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 177,722 routed in run 28, with 6,867 hold cells, and 177,923 after its ECO (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 28 |
+| utilization | 46% at about 1.3:1 | 46% after run 29's ECO (49,543 um2; the floorplan check reads 45.7% of the core on that layout); 46% routed in run 28 (49,502 um2); 46.0% routed on the 375.3 x 288.63 um core (1.30:1) in run 16 | floorplan check and sign-off placement, runs 16 and 29; run 28 |
+| cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 177,722 routed in run 28, with 6,867 hold cells; 178,006 after run 29's ECO, 284 of them added by it (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 28, 29 |
 | pins | written order, south and west | held by the floorplan check on the routed design | run 16 |
 | routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used, runs 16 and 22); detailed route 0 violations (runs 16, 22); sign-off finds no net above M7 (run 17) | runs 16, 17, 22 |
-| DRC | clean | sign-off DRC passes on the 228 of 1,140 windows its deck drew, routing rules 0 violations, no open or short (run 17); router 0 violations, antenna 0 (runs 16, 22) | runs 16, 17, 22 |
-| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | run 17 |
-| static IR drop | at most 3% per rail, fed at the M9 bumps | VDD 2.64% (18.5 mV), VSS 2.84% (19.9 mV) on the workload's power | signoff ir, run 17 |
+| DRC | clean | sign-off DRC and routing pass on run 29's ECO layout (the deck on 228 of the die's 1,140 windows); ECO route 0 violations, antenna 0 (run 29); router 0 violations, antenna 0 (runs 16, 22, 28) | runs 16, 22, 28, 29 |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs 17 and 29 |
+| static IR drop | at most 3% per rail, fed at the M9 bumps | Run 29: VDD 2.75% (19.3 mV) passes, VSS 3.04% (21.3 mV at a clock tree buffer beside the chest window) misses. Run 17: VDD 2.64%, VSS 2.84% | signoff ir, runs 17 and 29 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
-| power | on the workload at 1 GHz | 111.4 mW at TT (SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, run 17 |
-| slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps on 98 pins at SS (three nets; worst 579 ps at a clock gate's scan enable) (run 17). Run 28 after the ECO: every electrical item passes (slew worst 303.5 ps at SS against 320, capacitance 15.0 fF against 23.0) | signoff electrical, run 17; `signoff run --only`, run 28 |
-| clock tree | ports within 50 ps of the mean arrival; clock pin slew at TT at most 60 ps | Run 28 after the ECO: port skew 36.1 ps at SS, 31.7 at TT, 29.4 at FF (0 of 892 over); clock pin slew 116.2 ps at TT on 244 of 17,874 pins (the chest window's registers). Run 17: port skew 54.8 ps at SS (86 of 890 port registers); clock slew 41.1 ps. Run 28, estimated after the hold stage: ports 41.1 ps before to 23.3 ps after the mean at SS, 20.4 before to 20.3 after at FF; SRAM pins 5.8 to 35.7 ps after the mean at SS | signoff clocks, runs 17 and 28 (`--only`); `scripts/clock_report.tcl`, run 28 |
-| register comparison with the RTL | proved | passes on run 20's synthesis: 7 of 7 items, 18,111 of 18,168 registers proved, 57 compared on random cycles, 424 of 424 SRAM inputs (run 17: 5,228 registers and 91 SRAM inputs differed) | signoff rtl on run 20's `synth.odb`, `a7436da` |
+| power | on the workload at 1 GHz | 112.1 mW at TT on run 29's ECO layout (run 17: 111.4 mW; SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, runs 17 and 29 |
+| slew, capacitance | Liberty's and the SDC's limits | every electrical item passes (13 of 13) in run 29's whole run, as in run 28's `--only` run (slew worst 303.5 ps at SS against 320, capacitance 15.0 fF against 23.0). Run 17: 98 pins over 320 ps at SS | signoff electrical, runs 17, 28 and 29 |
+| clock tree | ports within 50 ps of the mean arrival; clock pin slew at TT at most 60 ps | Run 29: clock pin slew passes at TT in both modes; port skew 57.3 ps at SS on 18 of 892 port registers (the chest window's, `h_matrix[13]` at 550.8 ps against a mean of 493.5 ps), met at TT and FF. Run 28 (`--only`): port skew 36.1 ps at SS, clock pin slew 116.2 ps at TT on 244 pins. Run 17: port skew 54.8 ps, clock slew 41.1 ps | signoff clocks, runs 17, 28 and 29 |
+| register comparison with the RTL | proved | passes on run 29's routed ECO layout (7 of 7 items; 57 of 55,068 compare points on 20,000 random cycles) and on run 20's synthesis (18,111 of 18,168 registers proved, 424 of 424 SRAM inputs). Run 17: 5,228 registers and 91 SRAM inputs differed | signoff rtl, run 29; run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
 the testbench with bit-exact LLRs, throughput and latency; coverage and mutants (the six survivors
 traced and kept, none reachable at the ports); the four-state simulation; constraints by mode; the
 floorplan, power grid, placement, scan, clock tree and hold stages; routing of the frozen RTL on the
-frozen outline to a GDS with no router or antenna violation at 46.0% (run 16); `make signoff` end to
-end with its verdict (run 17); the hand-off views from the judged layout and the integration notes;
-CI within its 20 minutes (716 s at 4 threads on a clean clone of `b89a200`); sign-off's electrical
-group and its port skew items on run 28's ECO layout (`signoff run --only`).
-In run 17's whole run these groups pass: lock, design, size, structure, bench, coverage, equivalence,
-mutants, crossings, placement, gate-level simulation of every bench run, power grid, LVS, macros, DRC
-(on the windows its deck drew), parasitics, corners, power, IR drop, exceptions, constrained, sdc,
-routing and goals. The project's own checks pass on run 16's routed design, and those with a bad case
-fail on it (run 17): the four-state simulation, the scan shift simulation through all 16 chains, the
-SLVT share, the floorplan check (utilization, pin order, macros, scan chains) with its pin-order and
-utilization bad cases, and the clock report.
+frozen outline to a GDS with no router or antenna violation at 46% (runs 16, 28), and the ECO's route
+to 0 violations (run 29); `make signoff` end to end with its verdict (runs 17 and 29); the hand-off
+views from the judged layout and the integration notes; CI within its 20 minutes (848 s at 4 threads
+on a clean clone of `726edfb`, beside the whole sign-off run). In run 29's whole run these groups
+pass: lock, design, size, structure, bench, coverage, equivalence, mutants, crossings, placement,
+gate-level simulation of every bench run, power grid, LVS, macros, rtl, DRC (on the windows its deck
+drew), power, electrical, parasitics, corners, exceptions, constrained, sdc, routing and goals. The
+project's own checks pass on run 29's ECO layout, and those with a bad case fail on it: the
+four-state simulation, the scan shift simulation through all 16 chains, the SLVT share, the
+floorplan check (utilization, pin order, macros, scan chains) with its pin-order and utilization bad
+cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
-- slack and clocks: sign-off's groups on run 28's ECO layout (`--only slack,clocks,electrical`)
-  left setup at SS -7.3 ps on 10 endpoints, shift hold -5.9 ps at FF on the AXI read address, and
-  clock pin slew 116.2 ps at TT on 244 pins (limit 60; likely the gated groups that hang on one
-  buffer beside their gate, not traced); electrical passed and its pending row is gone. That layout's
-  ECO route left 443 routing violations, so it must be routed again (`make eco` redoes only that
-  stage, by its content stamp) and judged by a whole `make signoff`;
+- slack (run 29): setup -18.0 ps at SS on 19 endpoints, 14 of them the chest gates' enables from
+  `chest_tvalid` (cause not traced); hold -7.8 ps at FF on the chest window, -2.5 ps at TT and
+  -2.0 ps at SS on a scan link into it, all from the ECO's clock step; shift hold -5.8 ps at FF on
+  `s_axil_araddr`, which the ECO reads about 31 ps higher (not traced);
+- clocks (run 29): port skew 57.3 ps at SS on the chest window's 18 port registers, from the same
+  clock step; clock pin slew passes;
+- ir (run 29): VSS 3.04% against 3%, at a clock tree buffer beside the chest window;
+- the ECO's clock step adds a level below the chest groups' buffers that the tree's balancing never
+  saw; the cut belongs in the tree stage (`flow/scripts/cts.tcl`, its small gated groups), which
+  re-runs the tree, hold, routing and ECO stages, about 3 hours on this machine (runs 28, 29);
 - the paths that are long in logic (cells 820 to 940 ps of the 1,000 ps period, runs 20, 21 and 28)
-  are not re-pipelined. After run 28's ECO the branch's distance sum (`wide_sum` into `u_distance`)
-  and the QR argmin miss by up to 7.3 ps at SS, and the ECO's setup repair stops on them in every
-  session. The worst QR normalize path lost 60 ps between the hold stage's estimate and the routed
-  extraction (16 ps in cells, 23 in wires, 16 in the clock; run 28), which the ECO recovered;
+  are not re-pipelined. Run 29's clock delays cleared branch 1's distance sum; the QR argmin still
+  misses by 2.7 ps at SS. The worst QR normalize path lost 60 ps between the hold stage's estimate
+  and the routed extraction (run 28), which the ECO recovered;
 - the ECO's session readings differ from one session to the next by up to 30 ps, in both directions
-  (run 28), so only the ECO route's extraction and sign-off tell where it ended;
+  (runs 28, 29), and from sign-off's by up to 31 ps on port paths (run 29), so only sign-off tells
+  where it ended;
 - the ECO route's own timing report loads SS, TT and FF in one session and reads hold that the
-  one-corner readings do not (-171.0 ps at FF against +1.4 ps in run 28); it is not used;
-- in run 28 the port registers lie 41.1 ps before to 23.3 ps after the mean at SS (limit 50, aim
-  40) and the SRAM pins up to 35.7 ps after it (aim 20), estimated; the register spread is 103.4 ps;
+  one-corner readings do not (-171.2 ps at FF in run 29); it is not used;
+- every ECO route so far has stopped once on a pin without an access point (DRT-1231, a scan enable
+  pin); the fresh-session retry routes it, at the cost of a second attempt (85 minutes in all, run 29);
 - about 5,500 of the hold cells sit on scan links, because the chains are stitched by location before
   the tree; ordering the links after the tree is not done;
 - placement repair stops at its 500-iteration bound (-14.8 ps against its 50 ps margin, runs 20, 28);
 - the cell count is about three times the first estimate of 50,000, so the branch count is 2;
 - `make signoff` from an empty build folder: on run 28's machine synthesis to the hold stage took
   40 minutes on 10 threads, routing 68 minutes (38.2 GB), the ECO's sessions 22 minutes and its
-  detailed route 99 minutes with one retry (41.0 GB); the views (about 15 minutes) and the whole run
-  (3 h 45 min in run 17) were last timed on the earlier machines;
+  detailed route 99 minutes with one retry (41.0 GB); in run 29 the ECO's sessions took 24 minutes,
+  its route 85 minutes with one retry (40.0 GB), the views 7 minutes and the whole run 1 h 39 min at
+  `-j 12`, so routing, the ECO and sign-off do not fit one session after a change to the tree stage;
 - OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
   24); repair now skips that sweep.
 
@@ -158,17 +177,18 @@ whole sign-off in the background (`SIGNOFF_JOBS` jobs, `THREADS` by default) and
 checks beside it (four-state simulation, scan shift simulation, SLVT share, clock report, floorplan and
 scan targets on the routed database, each with its bad case where it has one), and fails if any of
 them fails. `SIGNOFF_ARGS=--record` makes the whole run write `runs/signoff.csv`, the figures that the
-record check holds later runs to (run 17 wrote the committed file; `make signoff-record` runs the
+record check holds later runs to (run 29 wrote the committed file; `make signoff-record` runs the
 command alone with it). A stage is rebuilt when the content of its inputs changes, not their dates. In
 run 16 (`make signoff THREADS=10` from an empty build folder) synthesis to the clock tree took 76
 minutes and routing 3 h 31 min, detailed routing alone 3 h 12 min and 39 GB; in run 17 the views took
 14 minutes and the whole sign-off run 3 h 45 min with `SIGNOFF_JOBS=12`, its processes holding about
 30 GB at most (the command 15.5 GB and one routing strip 14 GB, as read with ps).
 The routing stage needs most of a 48 GB machine's memory, so nothing else of size should run beside it.
-`make eco` runs the ECO on the routed database in nine sessions (setup and slew at SS; hold at SS
-and FF together; csr_clk's hold at FF and at SS; the shift mode's hold at FF and at SS; hold at TT;
-setup at SS; setup and hold at SS and FF, then legalisation and the global route of the changed nets),
-and routes the changed nets in detail. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
+`make eco` runs the ECO on the routed database in nine sessions (clock pin slew at TT; setup and slew
+at SS, then clock delays for the registers that still miss; hold at SS and FF together; csr_clk's hold
+at FF and at SS; the shift mode's hold with SS, TT and FF loaded, the port paths again to 25 ps; hold at
+TT; setup at SS; setup and hold at SS and FF, then legalisation and the global route of the changed
+nets), and routes the changed nets in detail, each retry after DRT-1231 in a new session. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
 stage's instead, for the views, the own checks and the whole run alike. `make views` writes the
 hand-off views from the same layout, as the Banian-MSD integration notes describe.
 
