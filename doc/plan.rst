@@ -451,6 +451,17 @@ The tree is built in six steps in the clock tree stage, all at SS:
    by the subtree's delay, which its enable loses, so the gate's own arrival moves later by what the
    subtree took beyond that buffer (11 to 25 ps for the 53 such groups, run 26). When such a group
    is early, the balancing below puts its string ahead of the gate, not between gate and buffer.
+   One buffer holds the detector's groups (at most 42 by 11 um) to 42 ps of clock pin slew at TT,
+   but the chest window's 16 groups spread 24 or 25 registers over about 70 by 44 um and read up
+   to 116.2 ps against the 60 ps limit (run 28). Such a group is cut in halves across the longer
+   side of its registers' box until each part spans at most 60 um (width plus height), and the gate
+   itself is split: each part gets a copy of the gate (an ICGx4, the wrapper's function with more
+   drive) at its centre, on the same enable, scan enable and clock, driving its registers with no
+   buffer between. Two other cuts were tried on run 28's placement (run 30): a level of BUFx8
+   buffers below the group's buffer, as the ECO did in run 29, put the registers about 25 ps later
+   where the balancing never saw it; and one gate driving a BUFx8 for each part took its registers
+   106 ps after its clock pin as an ICGx4 (190 ps as an ICGx1), against the builder's 95, so the
+   gate came earlier and its enable lost setup.
 #. The gates are moved onto the registers' tree. With two trees that part at the root, a path
    from an ungated register into a gated group shares almost none of its clock path, and the 5%
    derates on the 550 ps that it does not share cost it about 55 ps (run 20). Each gate is tapped
@@ -459,8 +470,10 @@ The tree is built in six steps in the clock tree stage, all at SS:
    extra load on a tree net also delays the registers below it: with a feed for every gate, one
    net took 28 loads and its registers came about 40 ps later (run 23). Strings of BUFx2, about
    18 ps each, bring each gate back to its own arrival, in five rounds that trim or extend them
-   and move a gate that is late with an empty string to an earlier net. The gates' own tree is
-   then removed. On run 21's placement, with the scan flops also free to resize, the worst
+   and move a gate that is late with one buffer left to an earlier net. Every gate keeps at least
+   one buffer of its string, beside it, so that its clock pin sees a sharp edge: a gate on a
+   shared feed's net directly took 102.7 ps of wire delay and a setup time of 119.3 ps on its
+   enable, where a sharp clock gives about 60 (run 30). The gates' own tree is then removed. On run 21's placement, with the scan flops also free to resize, the worst
    register-to-register path after the hold stage went from -73.0 to -28.9 ps at SS (run 23), and
    with the small groups on one buffer to -20.5 ps (run 26).
 #. The builder balances gated and free branches only coarsely. It left the groups under the

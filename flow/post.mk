@@ -50,7 +50,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 # globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). make
 # signoff judges it unless LAYOUT=final.
 # The steps, in the order that flow/scripts/eco.tcl gives them
-eco_steps := clock setup hold hold_csr_ff hold_csr_ss shift typical finish final
+eco_steps := setup hold hold_csr_ff hold_csr_ss shift typical finish final
 $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
 	DESIGN=final $(call stage,extract)
 	for step in $(eco_steps); do \

@@ -202,7 +202,55 @@ proc delay_string {source pin count x y} {
 # at the 500 ps port budget and missed setup by 54 ps with the builder's subtrees (run 25). A group
 # of up to 32 registers loses its subtree and hangs on one BUFx12 beside the gate, and the gate's
 # own arrival moves later by what the subtree took beyond that buffer.
+# One buffer served the detector's groups (at most 42 by 11 um, 42 ps of clock pin slew at TT), but
+# the chest window's groups spread 24 or 25 registers over about 70 by 44 um and read up to
+# 116.2 ps at TT against 60 (run 28). Such a group is cut in halves across the longer side of its
+# registers' box until each part spans at most 60 um (width plus height), and the gate itself is
+# split: each part gets a copy of the gate at its centre, on the same enable, scan enable and clock,
+# driving its registers with no buffer between. Two other cuts were read on run 28's placement at
+# SS (run 30's trials). A level of buffers below the group's buffer, as the ECO tried in run 29, put
+# the registers about 25 ps later, and the balancing never saw it. One gate driving a BUFx8 for
+# each part took its registers 190 ps after its clock pin as an ICGx1 (294 ps of slew at its
+# output) and 106 ps as an ICGx4, where the builder's subtree took 95, so the gate came earlier than
+# before and its enable missed setup by 68 ps in the tree stage. A copy of the gate per part keeps
+# only the gate's own delay between its clock and its registers. The copies are ICGx4, the RTL
+# wrapper's function with the drive for up to 13 registers across 60 um.
 set group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc cut_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$w + $h <= [ord::microns_to_dbu 60] || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set index [expr {$w >= $h ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_sinks [lrange $sorted 0 [expr {$half - 1}]]] [cut_sinks [lrange $sorted $half end]]]
+}
+proc points_mean {points} {
+  set sum 0.0
+  set count 0
+  foreach point $points {
+    set sink [lindex $point 0]
+    set arrival [latency [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
 set groups {}
 foreach gate $gates {
   lassign $gate inst target
@@ -229,55 +277,123 @@ foreach gate $gates {
       }
     }
   }
-  if {![llength $sinks]} {
+  if {[llength $sinks] > 32 || ![llength $tree]} {
     continue
   }
-  set probe [[[lindex $sinks 0] getInst] getName]/[[[lindex $sinks 0] getMTerm] getName]
-  set before [latency $probe]
-  if {[llength $sinks] <= 32 && [llength $tree] && $before ne ""} {
-    lappend groups [list $inst $target $gated_net $sinks $tree $probe $before]
+  set points {}
+  foreach sink $sinks {
+    lappend points [sink_point $sink]
+  }
+  # each part with its registers' mean arrival under the builder's subtree
+  set parts {}
+  set complete 1
+  foreach part [cut_sinks $points] {
+    set before [points_mean $part]
+    if {$before eq ""} {
+      set complete 0
+    }
+    lappend parts [list $part $before]
+  }
+  if {$complete} {
+    lappend groups [list $inst $target $gated_net $tree $parts]
   }
 }
+# gate, its target, its part's registers and their arrival before
+set group_gates {}
+set copies 0
+set groups_cut 0
 foreach group $groups {
-  lassign $group inst target gated_net sinks tree
+  lassign $group inst target gated_net tree parts
   foreach buffer $tree {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  set group_net [odb::dbNet_create $block [$inst getName]_group]
-  $group_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $group_master [$inst getName]_group_buffer]
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm Y] connect $group_net
-  foreach sink $sinks {
-    if {[$sink getNet] ne "NULL"} {
-      $sink disconnect
+  if {[llength $parts] == 1} {
+    lassign [lindex $parts 0] part before
+    set group_net [odb::dbNet_create $block [$inst getName]_group]
+    $group_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $group_master [$inst getName]_group_buffer]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $group_net
+    foreach point $part {
+      set sink [lindex $point 0]
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $group_net
     }
-    $sink connect $group_net
+    lappend group_gates [list $inst $target $part $before]
+    continue
+  }
+  incr groups_cut
+  set clock_net [[$inst findITerm CLK] getNet]
+  set enable_net [[$inst findITerm ENA] getNet]
+  set scan_net [[$inst findITerm SE] getNet]
+  set index 0
+  foreach entry $parts {
+    lassign $entry part before
+    set x 0.0
+    set y 0.0
+    foreach point $part {
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    set x [expr {int($x / [llength $part] - [$split_gate_master getWidth] / 2)}]
+    set y [expr {int($y / [llength $part])}]
+    if {$index == 0} {
+      set gate $inst
+      $gate swapMaster $split_gate_master
+      set net $gated_net
+    } else {
+      set gate [odb::dbInst_create $block $split_gate_master [$inst getName]_part$index]
+      [$gate findITerm CLK] connect $clock_net
+      [$gate findITerm ENA] connect $enable_net
+      [$gate findITerm SE] connect $scan_net
+      set net [odb::dbNet_create $block [$inst getName]_part${index}_gclk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      incr copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    foreach point $part {
+      set sink [lindex $point 0]
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $net
+    }
+    lappend group_gates [list $gate $target $part $before]
+    incr index
   }
 }
+global_connect
 estimate_parasitics -placement
 set shift {}
-foreach group $groups {
-  lassign $group inst target gated_net sinks tree probe before
-  dict set shift $inst [expr {$before - [latency $probe]}]
+set group_targets {}
+foreach entry $group_gates {
+  lassign $entry gate target part before
+  dict set shift $gate [expr {$before - [points_mean $part]}]
+  dict set group_targets $gate $target
 }
 set targets {}
 foreach gate $gates {
   lassign $gate inst target
-  if {[dict exists $shift $inst]} {
-    set target [expr {$target + [dict get $shift $inst]}]
+  if {![dict exists $group_targets $inst]} {
+    lappend targets [list $inst $target]
   }
-  lappend targets [list $inst $target]
+}
+dict for {inst target} $group_targets {
+  lappend targets [list $inst [expr {$target + [dict get $shift $inst]}]]
 }
 set gates $targets
 if {[llength $groups]} {
-  puts [format "Small gated groups: %d on one buffer each, gates later by %.1f to %.1f ps" [llength $groups] \
-    [tcl::mathfunc::min {*}[dict values $shift]] [tcl::mathfunc::max {*}[dict values $shift]]]
+  puts [format "Small gated groups: %d, %d of them cut among %d gate copies; gates later by %.1f to %.1f ps" [llength $groups] \
+    $groups_cut $copies [tcl::mathfunc::min {*}[dict values $shift]] [tcl::mathfunc::max {*}[dict values $shift]]]
 }
 
 set gate_taps [tree_taps $gate_nets]
@@ -332,7 +448,7 @@ foreach gate $gates {
   }
   lassign $tap net arrival
   dict set gate_taps_used $inst $arrival
-  set count [expr {max(0, int(round(($target - $arrival - 40.0) / 18.0)))}]
+  set count [expr {max(1, int(round(($target - $arrival - 40.0) / 18.0)))}]
   dict set strings $inst [delay_string [feed_of $net $x $y] [$inst findITerm CLK] $count $x $y]
 }
 
@@ -373,8 +489,11 @@ while {$found} {
 }
 global_connect
 
+# Every gate keeps at least one delay buffer, beside it: a gate on its feed's net directly took that
+# net's slew, 102.7 ps of wire delay and a setup time of 119.3 ps on its enable where a sharp clock
+# gives about 60 (run 30's trial, a chest gate on a feed shared with other gates of the window).
 # Five rounds trim each string to its gate's own arrival. In the first three, a gate that is late
-# with no delay buffers left moves to the feed of an earlier tree net, with a new string. Gates on
+# with one delay buffer left moves to the feed of an earlier tree net, with a new string. Gates on
 # one feed load each other, so a change to one string moves the rest a little, and the rounds
 # leave offsets under 12 ps alone.
 for {set round 0} {$round < 5} {incr round} {
@@ -392,8 +511,8 @@ for {set round 0} {$round < 5} {incr round} {
     set string [dict get $strings $inst]
     set pin [$inst findITerm CLK]
     lassign [$inst getLocation] x y
-    if {$steps > 0 && [llength $string]} {
-      set keep [expr {max(0, [llength $string] - $steps)}]
+    if {$steps > 0 && [llength $string] > 1} {
+      set keep [expr {max(1, [llength $string] - $steps)}]
       set source [[[lindex $string $keep] findITerm A] getNet]
       $pin disconnect
       $pin connect $source
@@ -407,7 +526,7 @@ for {set round 0} {$round < 5} {incr round} {
       set tap [choose_tap $x $y [expr {[dict get $gate_taps_used $inst] - $offset - 10.0}]]
       if {$tap ne ""} {
         lassign $tap net arrival
-        set count [expr {max(0, int(round(($target - $arrival - 40.0) / 18.0)))}]
+        set count [expr {max(1, int(round(($target - $arrival - 40.0) / 18.0)))}]
         dict set strings $inst [delay_string [feed_of $net $x $y] $pin $count $x $y]
         dict set gate_taps_used $inst $arrival
       }

@@ -1,14 +1,13 @@
 # eco: slew, setup and hold repair on the routed block, one mode a session (ECO_STEP)
 #
 # The steps run in this order, each reading the database that the one before wrote:
-#   clock       (func, TT): clock pins over 50 ps of slew get their sinks split among new buffers
 #   setup       (func, SS): slew on extracted wires, electrical repair, setup repair to a 5 ps margin,
 #               then a clock delay for each register that still misses, where its own paths allow
 #   hold        (func, SS and FF): hold repair at both corners, with the csr_clk paths left out
 #   hold_csr_ff (func, FF): hold repair of the csr_clk paths alone
 #   hold_csr_ss (func, SS): the same at SS
-#   shift       (shift, SS, TT and FF): hold repair of the scan paths, then of the port paths alone
-#               to a 25 ps margin
+#   shift       (shift, SS, TT and FF): hold repair of the scan paths, then of the paths from the
+#               ports that only shift mode times so, to a 25 ps margin
 #   typical     (func, TT): hold repair at TT
 #   finish      (func, SS): setup repair
 #   final       (func, SS and FF): setup repair, then hold repair at both corners, the csr_clk
@@ -37,7 +36,6 @@ source [file join [file dirname [info script]] settings.tcl]
 set step $::env(ECO_STEP)
 # name, mode, corners, hold paths timed (all, no_csr: those of csr_clk left out, csr: only those)
 set steps {
-  clock       func  TT      all
   setup       func  SS      all
   hold        func  {SS FF} no_csr
   hold_csr_ff func  FF      csr
@@ -242,87 +240,6 @@ proc split_slow_nets {} {
   puts "slew: [dict size $nets] nets split by $count buffers"
 }
 
-# clock pin slew
-# Sign-off holds every register clock pin to 60 ps of slew at TT. The small gated groups of the tree
-# stage hang up to 32 registers on one buffer beside their gate, and the chest window's groups
-# spread their 24 registers over about 70 by 44 um: run 28 read up to 116.2 ps at TT on 244 pins of
-# those 16 nets. Each clock net with a register pin over 50 ps here (10 ps kept for the new wires'
-# routes) gets its sinks cut in halves across the longer side of their box until a part spans at
-# most 60 um (width plus height) and 12 sinks, and each part gets a BUFx8 at its centre, driven by
-# the net's own driver. The new level costs about what the shorter wires save, so the registers'
-# arrival moves little; the steps after this one repair setup and hold around it.
-proc clock_slow_nets {limit} {
-  set nets [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    # the property is in the session's time unit, ps
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
-      set net [get_nets -of_objects $pin]
-      dict set nets [get_full_name $net] $net
-    }
-  }
-  return $nets
-}
-proc cut_sinks {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($w + $h <= 60.0 && [llength $sinks] <= 12) || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set index [expr {$w >= $h ? 1 : 2}]
-  set sorted [lsort -real -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [cut_sinks [lrange $sorted 0 [expr {$half - 1}]]] [cut_sinks [lrange $sorted $half end]]]
-}
-proc split_clock_nets {} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set count 0
-  set nets [clock_slow_nets 50.0]
-  dict for {name net} $nets {
-    set sinks {}
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set inst [$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
-      set box [$inst getBBox]
-      lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
-    }
-    set parts [cut_sinks $sinks]
-    puts "clock slew: net $name, [llength $sinks] sinks in [llength $parts] parts"
-    if {[llength $parts] < 2} {
-      continue
-    }
-    foreach part $parts {
-      set pins {}
-      set sx 0.0
-      set sy 0.0
-      foreach sink $part {
-        lassign $sink pin x y
-        lappend pins $pin
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      incr count
-      set n [llength $part]
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pins \
-        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
-        -buffer_name eco_clock_$count -net_name eco_clock_net_$count
-    }
-  }
-  puts "clock slew: [dict size $nets] nets split by $count buffers"
-  set left [clock_slow_nets 50.0]
-  puts "clock slew: [dict size $left] nets with a register clock pin over 50 ps after the split (estimated wires)"
-}
-
 # clock delay for the registers that still miss
 # Setup repair stops on paths long in logic: run 28's sign-off left branch 1's distance sum and the
 # QR argmin at up to -7.3 ps at SS, while those registers' own paths had 47 to 310 ps left. Each
@@ -388,9 +305,7 @@ proc delay_late_registers {} {
 }
 
 # repair
-if {$step eq "clock"} {
-  split_clock_nets
-} elseif {$step eq "setup"} {
+if {$step eq "setup"} {
   split_slow_nets
   report_check_types -max_slew -violators
   repair_design -slew_margin 5 -verbose
@@ -420,13 +335,19 @@ if {$step eq "clock"} {
   if {$step eq "shift"} {
     # Port paths in shift. Their budgets are set against the register nearest the mean clock
     # arrival at every corner, and that register is chosen afresh from each reading's arrivals: with
-    # the same three corners loaded, this session chose u_qr.input_re[2][44] where sign-off's own
-    # extraction chose u_qr.g_lane[1].u_project.update_re_im[0][12], 19.4 ps before the mean at FF,
-    # and s_axil_araddr's paths into the CSR read data read +5.2 ps here against -5.9 ps in sign-off
-    # (run 28). With every path from a register left out, the paths from the ports are repaired again
-    # to a margin of 25 ps, which covers that choice.
+    # the same three corners loaded, an analysis session on run 28's layout chose
+    # u_qr.input_re[2][44] where sign-off's own extraction chose
+    # u_qr.g_lane[1].u_project.update_re_im[0][12], 19.4 ps before the mean at FF, and s_axil_araddr's
+    # paths into the CSR read data read +5.2 ps in the ECO against -5.9 ps in sign-off (run 28). With
+    # every path from a register left out, the paths from the ports are repaired again to a margin
+    # of 25 ps, which covers that choice. The stream inputs are left out too: their hold paths are
+    # the functional mode's, with the same budget, and the functional steps repair them with SS
+    # loaded, which keeps their setup. Shift mode's setup is its 5 ns period, so a repair here sees
+    # none: run 29's put a 69 ps buffer on chest_tvalid, and the chest gates' enables then missed
+    # setup at SS in func by up to 18 ps.
     report_slack "all paths repaired"
     set_false_path -hold -from [all_registers]
+    set_false_path -hold -from [get_ports {chest_tdata[*] chest_tuser[*] chest_tvalid chest_tlast rxv_tdata[*] rxv_tuser[*] rxv_tvalid rxv_tlast llr_tready}]
     repair_timing -hold -hold_margin 25 -verbose
   }
 }
