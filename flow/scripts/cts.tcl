@@ -137,9 +137,9 @@ proc tree_taps {{skip {}}} {
 # the root. A path from an ungated register into a gated group then shares almost none of its
 # clock path, and the 5% derates on the rest cost it about 55 ps (run 20). Each gate is moved to
 # the registers' tree net near it that arrives at least 50 ps ahead of the gate. Every tree net so
-# chosen gets one feed buffer for all of its gates, since each extra load slows the registers
-# below that net as well, and strings of BUFx2 buffers, about 18 ps each, bring each gate back to
-# its own arrival.
+# chosen gets as few feed buffers as its gates' spread allows (below), since each extra load slows
+# the registers below that net as well, and strings of BUFx2 buffers, about 18 ps each, bring each
+# gate back to its own arrival.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set gate_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set gates {}
@@ -416,14 +416,29 @@ proc choose_tap {x y latest} {
   return ""
 }
 
-# the feed of a tree net, made on first use
+# the feeds of a tree net, made on first use
+# A feed serves the gates within 40 um of the first one that it took, eight at most. One feed for
+# all the gates on a tree net put up to 36 loads on a BUFx8, 26 of them across 136 by 102 um on
+# gate_feed_net_10 (run 30's routed layout). That net broke the slew limit at SS, the ECO's slew
+# repair buffered it and upsized its feed, and a hold path between two of the chest window's
+# gated parts then read -108.6 ps at SS.
 set gate_feeds {}
+set gate_feed_count 0
+set feed_anchors {}
 proc feed_of {net x y} {
-  global block gate_feeds gate_feed_master
+  global block gate_feeds gate_feed_master gate_feed_count feed_anchors
   if {[dict exists $gate_feeds $net]} {
-    return [[[dict get $gate_feeds $net] findITerm Y] getNet]
+    foreach feed [dict get $gate_feeds $net] {
+      lassign [dict get $feed_anchors [$feed getName]] anchor_x anchor_y
+      set feed_net [[$feed findITerm Y] getNet]
+      if {abs($anchor_x - $x) + abs($anchor_y - $y) <= [ord::microns_to_dbu 40] &&
+          [llength [$feed_net getITerms]] <= 8} {
+        return $feed_net
+      }
+    }
   }
-  set index [dict size $gate_feeds]
+  set index $gate_feed_count
+  incr gate_feed_count
   set feed_net [odb::dbNet_create $block gate_feed_net_$index]
   $feed_net setSigType CLOCK
   set feed [odb::dbInst_create $block $gate_feed_master gate_feed_$index]
@@ -432,7 +447,8 @@ proc feed_of {net x y} {
   $feed setPlacementStatus PLACED
   [$feed findITerm A] connect $net
   [$feed findITerm Y] connect $feed_net
-  dict set gate_feeds $net $feed
+  dict lappend gate_feeds $net $feed
+  dict set feed_anchors [$feed getName] [list $x $y]
   return $feed_net
 }
 
@@ -453,7 +469,8 @@ foreach gate $gates {
 }
 
 # Each feed sits at its tree net's pin nearest to the middle of its gates.
-dict for {net feed} $gate_feeds {
+dict for {net feeds} $gate_feeds {
+ foreach feed $feeds {
   set sum_x 0
   set sum_y 0
   set count 0
@@ -468,6 +485,7 @@ dict for {net feed} $gate_feeds {
   }
   lassign [nearest_pin $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance pin_x pin_y
   $feed setLocation $pin_x $pin_y
+ }
 }
 
 # The gates' own tree is left without loads.
@@ -535,14 +553,19 @@ for {set round 0} {$round < 5} {incr round} {
     }
   }
 }
-dict for {net feed} $gate_feeds {
-  set feed_net [[$feed findITerm Y] getNet]
-  if {[llength [$feed_net getITerms]] == 1} {
-    odb::dbInst_destroy $feed
-    odb::dbNet_destroy $feed_net
-    dict unset gate_feeds $net
+set kept_feeds {}
+dict for {net feeds} $gate_feeds {
+  foreach feed $feeds {
+    set feed_net [[$feed findITerm Y] getNet]
+    if {[llength [$feed_net getITerms]] == 1} {
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+    } else {
+      dict lappend kept_feeds $net $feed
+    }
   }
 }
+set gate_feeds $kept_feeds
 estimate_parasitics -placement
 set early 0.0
 set late 0.0
@@ -560,7 +583,7 @@ foreach gate $gates {
   }
 }
 puts [format "Clock gates: %d of %d moved to the registers' tree by %d feeds, %d delay buffers, %d tree buffers removed; arrivals %.1f to %.1f ps from their own" \
-  [dict size $strings] [llength $gates] [dict size $gate_feeds] $buffers $removed $early $late]
+  [dict size $strings] [llength $gates] [llength [concat {*}[dict values $gate_feeds]]] $buffers $removed $early $late]
 
 # balancing
 # The builder leaves whole gated groups about 50 ps ahead of the registers' mean (run 19's trial

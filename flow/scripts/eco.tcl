@@ -201,6 +201,13 @@ proc split_slow_nets {} {
   set square [expr {30 * $micron}]
   set count 0
   foreach net [dict values $nets] {
+    # A clock net is the tree stage's: a buffer here moves the arrival of everything below it, which
+    # no later step balances again. Run 30's setup step split gate_feed_net_10 and upsized its feed,
+    # and the next step read -108.6 ps of hold at SS between two of the chest window's gated parts.
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "slew: clock net [$net getName] over the limit, left as the tree stage built it"
+      continue
+    }
     set driver NULL
     set groups [dict create]
     foreach iterm [$net getITerms] {
