@@ -231,10 +231,13 @@ requirements, the specification and the run records, by reading; its findings ar
        chest window's registers (run 28's ECO layout; run 17 read 41.1 ps).
      - serious
      - Traced in run 29: every pin over 60 ps lay on the chest window's 16 gated groups, 24 or 25
-       registers each on one BUFx12, spread over 54 to 73 by 41 to 44 um. The ECO's clock step cut
-       those nets into 47 parts, each on a BUFx8 at its centre; the slew items pass. The level that it
-       adds made C-12, so the cut is to move into the tree stage.
-     - run 29 (whole sign-off run: clocks slew items pass at TT in both modes)
+       registers each on one BUFx12, spread over 54 to 73 by 41 to 44 um. Run 29's ECO cut those nets
+       with a BUFx8 level, which made C-12. Since run 30 the tree stage cuts such a group into parts of
+       at most 60 um and 8 registers, each driven by its own copy of the gate (an ICGx4) with no buffer between, and
+       the ECO has no clock step.
+     - run 29 (whole sign-off run: clocks slew items pass at TT in both modes); run 30 (sign-off clocks
+       on the routed layout before its ECO: 65.4 ps at TT on 42 pins, four parts of 12 or 13 registers;
+       parts of 6 to 8 read at most 52.0 ps, so a part now holds at most 8; not yet routed)
    * - C-11
      - Hold in shift at FF misses by 5.9 ps on 8 paths from ``s_axil_araddr`` into the CSR block's read
        data, which the ECO's shift session at FF read at +5.2 ps (run 28).
@@ -251,14 +254,28 @@ requirements, the specification and the run records, by reading; its findings ar
        BUFx8 327.5 ps, register 335.2 ps at FF), so the hold paths from ``chest_tdata`` into them
        missed by up to 7.8 ps at FF in func (28 endpoints) and 7.7 ps in shift (32), and a scan link
        into ``h_matrix[78]`` by 2.5 ps at TT. The chest gates' enables from ``chest_tvalid`` missed
-       setup by 18.0 ps at SS (14 endpoints), cause not traced. The same level took port skew at SS to
-       57.3 ps against 50 (18 of 892 port registers, ``h_matrix[13]`` at 550.8 ps against a mean of
-       493.5 ps).
+       setup by 18.0 ps at SS (14 endpoints). The same level took port skew at SS to 57.3 ps against
+       50 (18 of 892 port registers, ``h_matrix[13]`` at 550.8 ps against a mean of 493.5 ps).
      - serious
-     - Open. The ECO read the new nets with placement estimates and found no such miss. The split
-       belongs in the tree stage, where the balancing accounts for the level (parts driven by the
-       gate itself or a level counted in the targets), not in the ECO.
-     - run 29 (whole sign-off run)
+     - The cut is in the tree stage (C-10) and the ECO's clock step is gone. The enables' setup loss was
+       traced in run 30: the ECO's shift step, whose 5 ns period shows no setup, put a 69 ps hold buffer
+       (``hold50437``) on ``chest_tvalid``, ahead of all 16 enables. That step's repair of port paths now
+       leaves the stream inputs out; the functional steps repair their hold with SS loaded.
+     - run 30 (tree stage: port registers within 20.4 ps of the mean at SS, estimated, and no gate
+       enable among the stage's worst paths); a whole sign-off run on the new tree is still to come
+   * - C-13
+     - Run 30's tree hung every gate of a tree net on one BUFx8 feed: up to 36 loads, 26 of them across
+       136 by 102 um on ``gate_feed_net_10``, whose loads read 404 ps of slew at SS against 320 on the
+       routed layout. The ECO's slew split then buffered that clock net and upsized its feed, and the
+       next session read -108.6 ps of hold at SS between two gated parts of the chest window; the ECO
+       ended at -79.1 ps setup at SS after 1,323 hold cells.
+     - serious
+     - A feed serves the gates within 40 um of its first, eight at most, and the ECO's slew split leaves
+       clock nets alone (``6e15e8c``). Trial E (tree and hold stages, not routed): gates within 12 ps of
+       their own arrival, 766 fewer hold cells, but the SRAM pins 18 to 46 ps after the mean, which is
+       to be read before routing.
+     - run 30 (sign-off electrical on the routed layout, before the ECO; trial E at the tree and hold
+       stages)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.

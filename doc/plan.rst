@@ -454,7 +454,8 @@ The tree is built in six steps in the clock tree stage, all at SS:
    One buffer holds the detector's groups (at most 42 by 11 um) to 42 ps of clock pin slew at TT,
    but the chest window's 16 groups spread 24 or 25 registers over about 70 by 44 um and read up
    to 116.2 ps against the 60 ps limit (run 28). Such a group is cut in halves across the longer
-   side of its registers' box until each part spans at most 60 um (width plus height), and the gate
+   side of its registers' box until each part spans at most 60 um (width plus height) and holds at
+   most 8 registers (parts of 12 or 13 read up to 65.4 ps at TT when routed, run 30), and the gate
    itself is split: each part gets a copy of the gate (an ICGx4, the wrapper's function with more
    drive) at its centre, on the same enable, scan enable and clock, driving its registers with no
    buffer between. Two other cuts were tried on run 28's placement (run 30): a level of BUFx8
@@ -466,9 +467,12 @@ The tree is built in six steps in the clock tree stage, all at SS:
    from an ungated register into a gated group shares almost none of its clock path, and the 5%
    derates on the 550 ps that it does not share cost it about 55 ps (run 20). Each gate is tapped
    from the registers' tree net near it that arrives at least 50 ps ahead of the gate's own
-   arrival. Every tree net so chosen gets a single BUFx8 feed for all of its gates, because each
+   arrival. A tree net so chosen gets as few BUFx8 feeds as its gates' spread allows, because each
    extra load on a tree net also delays the registers below it: with a feed for every gate, one
-   net took 28 loads and its registers came about 40 ps later (run 23). Strings of BUFx2, about
+   net took 28 loads and its registers came about 40 ps later (run 23). A feed serves the gates
+   within 40 um of the first one that it took, eight at most: a single feed for all of a net's
+   gates carried up to 36 loads once the chest window's gates were split, 26 of them across 136 by
+   102 um, and their inputs read 404 ps of slew at SS against 320 (run 30). Strings of BUFx2, about
    18 ps each, bring each gate back to its own arrival, in five rounds that trim or extend them
    and move a gate that is late with one buffer left to an earlier net. Every gate keeps at least
    one buffer of its string, beside it, so that its clock pin sees a sharp edge: a gate on a

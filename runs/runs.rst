@@ -267,10 +267,19 @@ Runs
      - 49,502 routed, 46% of the core; 6,867 hold cells; 201 cells added by the ECO
    * - 29
      - ``726edfb`` (ECO), run 28's stages to routing
-     - the ECO anew on run 28's routed layout with a clock slew step, clock delays for the last setup misses and port hold in shift at three corners; its route (0 violations after one fresh-session retry); the whole ``make signoff``: SIGNOFF OPEN
+     - the ECO anew on run 28's routed layout with a clock slew step, clock delays for the last setup misses and port hold in shift at three corners; its route (0 violations after one fresh-session retry); the whole ``make signoff``: SIGNOFF FAIL (ir failed; slack and clocks open)
      - -3.4 in the ECO's last session; -18.0 in sign-off (14 chest gate enables)
      - -0.130 in sign-off
      - +5.0 in the ECO's last session; -7.8 in sign-off (the chest window, func)
      - 0 at the ECO's global route (0.30%)
      - ECO route 0, antenna 0; sign-off DRC passes
      - 49,543 routed, 46% of the core; 284 cells added by the ECO
+   * - 30
+     - ``6f5fd66`` (tree, ECO), run 28's stages to scan; trial E at ``6e15e8c``, trial F at the commit of its record
+     - the chest window's gated groups cut in the tree stage among copies of their gates; tree, hold and routing (0 violations, 0 antenna); the ECO's sessions (-79.1 ps after buffering a gate feed net; its route stopped); sign-off's slack, clocks, electrical and ir groups on the routed layout before any ECO: SIGNOFF FAIL (electrical); trials E and F of the next tree to the hold stage
+     - -42.4 in sign-off on the routed layout; -79.1 in the ECO's last session
+     - -3.17 in sign-off on the routed layout
+     - -19.8 in sign-off on the routed layout (-19.9 at SS)
+     - not read
+     - router 0, antenna 0
+     - 49,665 routed, 46% of the core

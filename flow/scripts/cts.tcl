@@ -205,8 +205,8 @@ proc delay_string {source pin count x y} {
 # One buffer served the detector's groups (at most 42 by 11 um, 42 ps of clock pin slew at TT), but
 # the chest window's groups spread 24 or 25 registers over about 70 by 44 um and read up to
 # 116.2 ps at TT against 60 (run 28). Such a group is cut in halves across the longer side of its
-# registers' box until each part spans at most 60 um (width plus height), and the gate itself is
-# split: each part gets a copy of the gate at its centre, on the same enable, scan enable and clock,
+# registers' box until each part spans at most 60 um (width plus height) and holds at most 8
+# registers, and the gate itself is split: each part gets a copy of the gate at its centre, on the same enable, scan enable and clock,
 # driving its registers with no buffer between. Two other cuts were read on run 28's placement at
 # SS (run 30's trials). A level of buffers below the group's buffer, as the ECO tried in run 29, put
 # the registers about 25 ps later, and the balancing never saw it. One gate driving a BUFx8 for
@@ -214,12 +214,22 @@ proc delay_string {source pin count x y} {
 # output) and 106 ps as an ICGx4, where the builder's subtree took 95, so the gate came earlier than
 # before and its enable missed setup by 68 ps in the tree stage. A copy of the gate per part keeps
 # only the gate's own delay between its clock and its registers. The copies are ICGx4, the RTL
-# wrapper's function with the drive for up to 13 registers across 60 um.
+# wrapper's function with more drive. Parts of 12 or 13 registers read 62.9 to 65.4 ps of clock pin
+# slew at TT on run 30's routed layout, parts of 6 to 8 at most 52.0 ps, hence the bound of 8.
 set group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 proc sink_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 proc cut_sinks {sinks} {
   set xs {}
@@ -230,7 +240,7 @@ proc cut_sinks {sinks} {
   }
   set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$w + $h <= [ord::microns_to_dbu 60] || [llength $sinks] < 2} {
+  if {($w + $h <= [ord::microns_to_dbu 60] && [llength $sinks] <= 8) || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set index [expr {$w >= $h ? 1 : 2}]
@@ -287,7 +297,11 @@ foreach gate $gates {
   # each part with its registers' mean arrival under the builder's subtree
   set parts {}
   set complete 1
-  foreach part [cut_sinks $points] {
+  set cuts [list $points]
+  if {[span $points] > [ord::microns_to_dbu 60]} {
+    set cuts [cut_sinks $points]
+  }
+  foreach part $cuts {
     set before [points_mean $part]
     if {$before eq ""} {
       set complete 0

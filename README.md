@@ -6,7 +6,7 @@ diagonals and the detection order in eight `fakeram7_2048x39` SRAMs, and detects
 a list of candidate branches and max-log LLRs, BPSK to 4096-QAM. It is one flat ASAP7 block,
 `banian_msd`, to be closed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![ECO layout, run 29](runs/figures/eco-run29.png)
+![Routed layout, run 30, before its ECO](runs/figures/route-run30.png)
 
 The design is specified in the Banian-MSD specification, its ports and registers in the Banian-MSD
 interface, and its review in the Banian-MSD design review, all under `doc/`. The NumPy reference model
@@ -31,14 +31,15 @@ four was traced to its cause, and the fixes are in the flow and the RTL:
 - the clock tree is designed (`951a2eb`, `49ef67a`, `71fefa7`): early leaves are delayed to the
   registers' mean, each channel's SRAMs hang on a branch tapped where their pins land on it, the
   clock gates hang on the registers' tree (so that paths into gated groups share most of their clock
-  path and its derates), and a gated group of up to 32 registers hangs on one buffer beside its gate;
+  path and its derates), and a gated group of up to 32 registers hangs on one buffer beside its gate,
+  or, spread over more than 60 um, on copies of its gate, one for each part (run 30);
 - hold is repaired in a stage of its own, in both modes, with SS and FF loaded together so that a
   hold cell never costs setup at SS, and csr_clk's hold paths one corner a session (run 28); the HB
   delay cells are free, and repair may size the scan flops once the chains are in;
 - every clock gate's test enable is on the scan enable tree, which now has three levels, and repair
   works to a fanout limit of 32;
 - the chest input has four clock gates a column (`d3b05ce`), for the enable that missed by 59 ps;
-- the ECO runs in nine sessions with the same split of corners (`c52fb2e`, `726edfb`), and `make
+- the ECO runs in eight sessions with the same split of corners (`c52fb2e`, `726edfb`, `6f5fd66`), and `make
   signoff` judges the ECO's layout (`LAYOUT=eco`).
 
 Run 28 (`make route` and `make eco` on 10 threads from an empty build folder, scripts of `a58285a`
@@ -69,11 +70,31 @@ route stopped once on a pin without an access point (DRT-1231) and the fresh-ses
 - clock pin slew passes at TT in both modes (run 28: 116.2 ps on 244 pins), but port skew at SS is
   57.3 ps against 50 on 18 of 892 port registers, the chest window's, made by the same level.
 
-The clock step belongs in the tree stage, where the balancing counts its level; moving it there
-re-runs the tree, hold and routing stages. The picture above is run 29's ECO layout. The figures here
-come from run 17 (the whole run on run 16's layout), run 20 (placement and synthesis, which run 28
-repeats to the 0.1 ps), run 28 (the flow's stages and readings) and run 29 (the ECO of `726edfb` and
-the whole run).
+Run 30 moved that cut into the tree stage (`6f5fd66`): a gated group whose registers span more than
+60 um is cut into parts, and each part gets its own copy of the gate (an ICGx4) at its centre, with
+no buffer between gate and registers; every gate keeps at least one delay buffer ahead of it; the
+ECO lost its clock step, and its shift step no longer repairs the stream inputs, whose 69 ps hold
+buffer on `chest_tvalid` had cost the chest enables their setup in run 29. Tree, hold and routing
+stages ran again on run 28's placement (routing 4,616 s, 39.9 GB, 0 violations, 0 antenna, 46%,
+49,665 um2). Sign-off's slack, clocks, electrical and ir groups on that routed layout, before any
+ECO (`--only`):
+
+- port skew passes (run 29: 57.3 ps); clock pin slew 65.4 ps at TT on 42 pins, on four parts of 12 or
+  13 registers (run 28: 116.2 ps on 244 pins);
+- setup -42.4 ps at SS (269 endpoints), hold -19.9 ps at SS, as a routed layout reads before the ECO;
+- slew 404.3 ps at SS against 320 on 24 BUFx2 inputs of the gate feeds: one BUFx8 fed up to 36 gates'
+  strings, 26 of them across 136 by 102 um; 9 more pins on signal nets;
+- IR drop on VSS 3.09% at the same clock buffer as run 29, so the ECO's buffers did not cause it.
+
+The ECO on that layout buffered the overloaded feed net in its slew repair, which moved gate clocks
+by tens of ps: the next session read -108.6 ps of hold at SS, and the ECO ended at -79.1 ps setup, so
+its route was stopped. Since `6e15e8c` a feed serves at most eight gates within 40 um and the ECO
+leaves clock nets alone, and the last change bounds a part to 8 registers. The tree and hold stages
+of those scripts ran on run 28's placement in a build folder of their own (runs/ record of run 30);
+they are not routed yet. The picture above is run 30's routed layout. The figures here come from run
+17 (the whole run on run 16's layout), run 20 (placement and synthesis, which run 28 repeats to the
+0.1 ps), run 28 (the flow's stages and readings), run 29 (the ECO of `726edfb` and the whole run) and
+run 30 (the tree of `6f5fd66`, routed, and sign-off's groups on it).
 
 **RTL freeze: `cc66e05`.** Two changes followed it, each with its report: the register comparison's
 constant bit (run 17's rtl group) and the chest input's clock gates (run 17's setup on their enable).
@@ -92,20 +113,20 @@ its ECO (49,532 um2).
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants (runs 14, 15, 17) |
 | no control output unknown after reset | four-state simulation | passes; fails on the bad-reset case | `scripts/four_state_sim.sh` (runs 14, 15) |
 | setup at SS, placed | within 5% of the period (-50 ps) | -14.8 ps (TNS -49.5 ps), ideal clocks, repair stopped at its 500-iteration bound (run 15: -3.5 ps) | run 20, `a7436da` |
-| setup, routed, extracted | no negative slack | Run 29 (whole run): -18.0 ps at SS in func on 19 of 36,246 endpoints (TNS -129.6 ps): 14 chest gate enables from `chest_tvalid`, and -0.3 to -2.7 ps on the QR argmin, branch 1's energy, a QR projection and `chest_tvalid` into `channel_failed`; met at TT and FF and in shift. Run 28 (`--only`): -7.3 ps at SS (branch 1's distance sum, which passes in run 29). Run 17: -89.9 ps at SS | signoff slack, runs 17, 28 and 29 |
-| hold, routed, extracted | no negative slack | Run 29 (whole run): -7.8 ps at FF in func (28 endpoints) and -7.7 ps in shift (32), `chest_tdata` and the QR's input registers into `u_chest_in.h_matrix`, whose clock the ECO's clock step made later; in shift also `s_axil_araddr` and `s_axil_awaddr` into the CSR block (-5.8 ps); -2.0 ps at SS and -2.5 ps at TT on a scan link into `h_matrix[78]`. Run 28 (`--only`): func met at every corner, shift -5.9 ps at FF. Run 17: -39.7 ps at FF | signoff slack, runs 17, 28 and 29 |
+| setup, routed, extracted | no negative slack | Run 30 (routed layout before its ECO, `--only`): -42.4 ps at SS on 269 endpoints (TNS -3.17 ns); its ECO was not routed. Run 29 (whole run): -18.0 ps at SS in func on 19 of 36,246 endpoints (TNS -129.6 ps): 14 chest gate enables from `chest_tvalid`, and -0.3 to -2.7 ps on the QR argmin, branch 1's energy, a QR projection and `chest_tvalid` into `channel_failed`; met at TT and FF and in shift. Run 28 (`--only`): -7.3 ps at SS (branch 1's distance sum, which passes in run 29). Run 17: -89.9 ps at SS | signoff slack, runs 17, 28, 29 and 30 |
+| hold, routed, extracted | no negative slack | Run 30 (routed layout before its ECO, `--only`): -19.9 ps at SS, -20.1 ps at TT, -19.8 ps at FF, a scan link into the LLR buffer. Run 29 (whole run): -7.8 ps at FF in func (28 endpoints) and -7.7 ps in shift (32), `chest_tdata` and the QR's input registers into `u_chest_in.h_matrix`, whose clock the ECO's clock step made later; in shift also `s_axil_araddr` and `s_axil_awaddr` into the CSR block (-5.8 ps); -2.0 ps at SS and -2.5 ps at TT on a scan link into `h_matrix[78]`. Run 28 (`--only`): func met at every corner, shift -5.9 ps at FF. Run 17: -39.7 ps at FF | signoff slack, runs 17, 28, 29 and 30 |
 | SLVT share | at most 35% of cells | 8.3% of 170,727 cells | `make vt-share`, run 16 |
 | utilization | 46% at about 1.3:1 | 46% after run 29's ECO (49,543 um2; the floorplan check reads 45.7% of the core on that layout); 46% routed in run 28 (49,502 um2); 46.0% routed on the 375.3 x 288.63 um core (1.30:1) in run 16 | floorplan check and sign-off placement, runs 16 and 29; run 28 |
 | cells | about 150,000 synthesized, at most 300,000 | 149,779 synthesized (run 20); 177,722 routed in run 28, with 6,867 hold cells; 178,006 after run 29's ECO, 284 of them added by it (run 16: 170,727 routed, with 15,211 hold buffers) | runs 16, 20, 28, 29 |
 | pins | written order, south and west | held by the floorplan check on the routed design | run 16 |
 | routing layers | signals M2 to M7, M8/M9 grid | global route without overflow (11.3% of the resources used, runs 16 and 22); detailed route 0 violations (runs 16, 22); sign-off finds no net above M7 (run 17) | runs 16, 17, 22 |
-| DRC | clean | sign-off DRC and routing pass on run 29's ECO layout (the deck on 228 of the die's 1,140 windows); ECO route 0 violations, antenna 0 (run 29); router 0 violations, antenna 0 (runs 16, 22, 28) | runs 16, 22, 28, 29 |
+| DRC | clean | sign-off DRC and routing pass on run 29's ECO layout (the deck on 228 of the die's 1,140 windows); ECO route 0 violations, antenna 0 (run 29); router 0 violations, antenna 0 (runs 16, 22, 28, 30) | runs 16, 22, 28, 29 |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs 17 and 29 |
-| static IR drop | at most 3% per rail, fed at the M9 bumps | Run 29: VDD 2.75% (19.3 mV) passes, VSS 3.04% (21.3 mV at a clock tree buffer beside the chest window) misses. Run 17: VDD 2.64%, VSS 2.84% | signoff ir, runs 17 and 29 |
+| static IR drop | at most 3% per rail, fed at the M9 bumps | Run 30 (routed layout before its ECO): VSS 3.09% at the same clock buffer, VDD passes. Run 29: VDD 2.75% (19.3 mV) passes, VSS 3.04% (21.3 mV at a clock tree buffer beside the chest window) misses. Run 17: VDD 2.64%, VSS 2.84% | signoff ir, runs 17, 29 and 30 |
 | port budgets | chest 500, rxv 450, llr 400, AXI4-Lite 900 ps | in `constraints/func.sdc`; `signoff --early` passes sdc, constrained and exceptions | run 15 |
 | power | on the workload at 1 GHz | 112.1 mW at TT on run 29's ECO layout (run 17: 111.4 mW; SRAMs 46.7, clock 16.4, leakage 1.3 mW) | signoff power, runs 17 and 29 |
-| slew, capacitance | Liberty's and the SDC's limits | every electrical item passes (13 of 13) in run 29's whole run, as in run 28's `--only` run (slew worst 303.5 ps at SS against 320, capacitance 15.0 fF against 23.0). Run 17: 98 pins over 320 ps at SS | signoff electrical, runs 17, 28 and 29 |
-| clock tree | ports within 50 ps of the mean arrival; clock pin slew at TT at most 60 ps | Run 29: clock pin slew passes at TT in both modes; port skew 57.3 ps at SS on 18 of 892 port registers (the chest window's, `h_matrix[13]` at 550.8 ps against a mean of 493.5 ps), met at TT and FF. Run 28 (`--only`): port skew 36.1 ps at SS, clock pin slew 116.2 ps at TT on 244 pins. Run 17: port skew 54.8 ps, clock slew 41.1 ps | signoff clocks, runs 17, 28 and 29 |
+| slew, capacitance | Liberty's and the SDC's limits | Run 30 (routed layout before its ECO, `--only`): slew 404.3 ps at SS against 320 on 24 inputs of the tree stage's gate feeds and 369.1 ps on 9 signal pins; capacitance passes. Run 29: every electrical item passes (13 of 13) in run 29's whole run, as in run 28's `--only` run (slew worst 303.5 ps at SS against 320, capacitance 15.0 fF against 23.0). Run 17: 98 pins over 320 ps at SS | signoff electrical, runs 17, 28, 29 and 30 |
+| clock tree | ports within 50 ps of the mean arrival; clock pin slew at TT at most 60 ps | Run 30 (routed layout before its ECO, `--only`): port skew passes; clock pin slew 65.4 ps at TT on 42 pins, four gate copies' parts of 12 or 13 registers. Run 29: clock pin slew passes at TT in both modes; port skew 57.3 ps at SS on 18 of 892 port registers (the chest window's, `h_matrix[13]` at 550.8 ps against a mean of 493.5 ps), met at TT and FF. Run 28 (`--only`): port skew 36.1 ps at SS, clock pin slew 116.2 ps at TT on 244 pins. Run 17: port skew 54.8 ps, clock slew 41.1 ps | signoff clocks, runs 17, 28, 29 and 30 |
 | register comparison with the RTL | proved | passes on run 29's routed ECO layout (7 of 7 items; 57 of 55,068 compare points on 20,000 random cycles) and on run 20's synthesis (18,111 of 18,168 registers proved, 424 of 424 SRAM inputs). Run 17: 5,228 registers and 91 SRAM inputs differed | signoff rtl, run 29; run 20's `synth.odb`, `a7436da` |
 
 Closed: the specification, interface and review table; the model and its tests; the RTL of every unit;
@@ -125,16 +146,27 @@ floorplan check (utilization, pin order, macros, scan chains) with its pin-order
 cases, and the clock report.
 
 Open, each in `signoff/pending` and `runs/`:
-- slack (run 29): setup -18.0 ps at SS on 19 endpoints, 14 of them the chest gates' enables from
-  `chest_tvalid` (cause not traced); hold -7.8 ps at FF on the chest window, -2.5 ps at TT and
-  -2.0 ps at SS on a scan link into it, all from the ECO's clock step; shift hold -5.8 ps at FF on
-  `s_axil_araddr`, which the ECO reads about 31 ps higher (not traced);
-- clocks (run 29): port skew 57.3 ps at SS on the chest window's 18 port registers, from the same
-  clock step; clock pin slew passes;
-- ir (run 29): VSS 3.04% against 3%, at a clock tree buffer beside the chest window;
-- the ECO's clock step adds a level below the chest groups' buffers that the tree's balancing never
-  saw; the cut belongs in the tree stage (`flow/scripts/cts.tcl`, its small gated groups), which
-  re-runs the tree, hold, routing and ECO stages, about 3 hours on this machine (runs 28, 29);
+- no layout of the current scripts is routed: the tree of `6f5fd66` (run 30) was routed and judged
+  before any ECO, and its two misses (feeds over the slew limit, parts of 12 or 13 registers over
+  60 ps of clock pin slew) are addressed in the scripts that followed (`6e15e8c` and the commit of
+  run 30's record), which ran to the hold stage only (run 30's trials E and F) and are not yet shown
+  on a routed layout. Routing, the ECO and a whole `make signoff` come next, about 4 h 30 min
+  on this machine;
+- slack (run 29, whole run on its ECO layout): setup -18.0 ps at SS on 19 endpoints, 14 of them the
+  chest gates' enables from `chest_tvalid`, which run 30 traced to a 69 ps hold buffer that the ECO's
+  shift step put on that port; hold -7.8 ps at FF on the chest window and -2.5 ps at TT on a scan link
+  into it, from the ECO's clock step (now gone); shift hold -5.8 ps at FF on `s_axil_araddr`, which
+  the ECO reads about 31 ps higher (not traced). Run 30's routed layout before its ECO: -42.4 ps setup
+  and -19.9 ps hold at SS;
+- clocks: port skew passes on run 30's routed layout (run 29: 57.3 ps); clock pin slew 65.4 ps at TT
+  on four parts of 12 or 13 registers (run 30), bounded to 8 registers since;
+- electrical (run 30, before its ECO): 404.3 ps of slew on the gate feeds' loads, addressed in the
+  scripts since `6e15e8c`, not yet routed;
+- ir (runs 29 and 30): VSS 3.04% and 3.09% against 3%, at the same clock tree buffer
+  (`clkbuf_5_0_0_clk_regs`, (92.3, 21.6) um) with and without the ECO's buffers; the cause at that
+  buffer is not traced;
+- the ECO's slew repair buffered a clock net in run 30 (a gate feed); it now leaves clock nets alone,
+  and a clock net over the limit is the tree stage's to fix;
 - the paths that are long in logic (cells 820 to 940 ps of the 1,000 ps period, runs 20, 21 and 28)
   are not re-pipelined. Run 29's clock delays cleared branch 1's distance sum; the QR argmin still
   misses by 2.7 ps at SS. The worst QR normalize path lost 60 ps between the hold stage's estimate
@@ -154,7 +186,8 @@ Open, each in `signoff/pending` and `runs/`:
   40 minutes on 10 threads, routing 68 minutes (38.2 GB), the ECO's sessions 22 minutes and its
   detailed route 99 minutes with one retry (41.0 GB); in run 29 the ECO's sessions took 24 minutes,
   its route 85 minutes with one retry (40.0 GB), the views 7 minutes and the whole run 1 h 39 min at
-  `-j 12`, so routing, the ECO and sign-off do not fit one session after a change to the tree stage;
+  `-j 12`, so routing, the ECO and sign-off do not fit one session after a change to the tree stage
+  (run 30: tree 501 s, hold stage 697 s, routing 4,616 s and 39.9 GB on 10 threads);
 - OpenROAD aborted twice in repair's last sweep once the scan flops were free to resize (runs 23,
   24); repair now skips that sweep.
 
@@ -184,11 +217,11 @@ minutes and routing 3 h 31 min, detailed routing alone 3 h 12 min and 39 GB; in 
 14 minutes and the whole sign-off run 3 h 45 min with `SIGNOFF_JOBS=12`, its processes holding about
 30 GB at most (the command 15.5 GB and one routing strip 14 GB, as read with ps).
 The routing stage needs most of a 48 GB machine's memory, so nothing else of size should run beside it.
-`make eco` runs the ECO on the routed database in nine sessions (clock pin slew at TT; setup and slew
-at SS, then clock delays for the registers that still miss; hold at SS and FF together; csr_clk's hold
-at FF and at SS; the shift mode's hold with SS, TT and FF loaded, the port paths again to 25 ps; hold at
-TT; setup at SS; setup and hold at SS and FF, then legalisation and the global route of the changed
-nets), and routes the changed nets in detail, each retry after DRT-1231 in a new session. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
+`make eco` runs the ECO on the routed database in eight sessions (setup and slew at SS, clock nets
+left alone, then clock delays for the registers that still miss; hold at SS and FF together; csr_clk's
+hold at FF and at SS; the shift mode's hold with SS, TT and FF loaded, then the paths from the ports
+that only shift times so (the AXI4-Lite, test and scan inputs) again to 25 ps; hold at TT; setup at SS;
+setup and hold at SS and FF, then legalisation and the global route of the changed nets), and routes the changed nets in detail, each retry after DRT-1231 in a new session. `make signoff` judges the ECO's layout; `LAYOUT=final` judges the routing
 stage's instead, for the views, the own checks and the whole run alike. `make views` writes the
 hand-off views from the same layout, as the Banian-MSD integration notes describe.
 
