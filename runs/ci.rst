@@ -124,3 +124,7 @@ lock`` in the main checkout passed on the same day.
 
 A clean clone of ``b89a200`` passed ``.ci/run`` with ``THREADS=4`` in 716 s, with a sign-off timing run
 of run 28's layout beside it.
+
+A clean clone of ``6f5fd66`` passed ``.ci/run`` with ``THREADS=4`` in 653 s, beside run 30's ECO
+sessions (10 threads); a clean clone of ``f79cded`` passed it in 713 s, beside the tree and hold stages
+of run 30's trial F in the main build (10 threads).

@@ -135,8 +135,7 @@ traced and kept, none reachable at the ports); the four-state simulation; constr
 floorplan, power grid, placement, scan, clock tree and hold stages; routing of the frozen RTL on the
 frozen outline to a GDS with no router or antenna violation at 46% (runs 16, 28), and the ECO's route
 to 0 violations (run 29); `make signoff` end to end with its verdict (runs 17 and 29); the hand-off
-views from the judged layout and the integration notes; CI within its 20 minutes (848 s at 4 threads
-on a clean clone of `726edfb`, beside the whole sign-off run). In run 29's whole run these groups
+views from the judged layout and the integration notes; CI within its 20 minutes (713 s at 4 threads on a clean clone of `f79cded`, beside the tree and hold stages). In run 29's whole run these groups
 pass: lock, design, size, structure, bench, coverage, equivalence, mutants, crossings, placement,
 gate-level simulation of every bench run, power grid, LVS, macros, rtl, DRC (on the windows its deck
 drew), power, electrical, parasitics, corners, exceptions, constrained, sdc, routing and goals. The
