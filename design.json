@@ -70,7 +70,8 @@
    "+test=abort",
    "+test=framing",
    "+test=registers",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=tag_reuse"
   ]
  },
  "spec": "doc/plan.rst",

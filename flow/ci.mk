@@ -13,7 +13,7 @@ SYSTEM_PYTHON ?= /usr/bin/python3
 side_threads := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 ci_flow := pdn check-floorplan check-floorplan-bad signoff-early PLACED_DB=$(BUILD_DIR)/global_place.odb
 ci:
-	$(MAKE) --no-print-directory -j 5 signoff-function model-test four-state four-state-bad $(ci_flow)
+	$(MAKE) --no-print-directory -j 5 signoff-function model-test four-state four-state-bad async-reset-cone async-reset-cone-bad $(ci_flow)
 
 # the flow through global placement, the floorplan check and its bad case, and the early run
 ci-flow:
@@ -48,7 +48,7 @@ signoff-early: $(PLACED_DB)
 SIGNOFF_JOBS ?= $(THREADS)
 # SIGNOFF_ARGS=--record also writes runs/signoff.csv, the figures that the record check holds later runs to
 SIGNOFF_ARGS ?=
-own_checks := four-state four-state-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
+own_checks := four-state four-state-bad async-reset-cone async-reset-cone-bad scan-sim scan-sim-bad vt-share vt-share-bad clock-report check-floorplan-final \
   check-floorplan-bad check-floorplan-util-bad
 signoff: $(BUILD_DIR)/$(LAYOUT).odb views
 	status=0; rm -f $(BUILD_DIR)/logs/signoff_run.rc; \

@@ -1,6 +1,6 @@
 # Stages after placement (scan, clock tree, routing, ECO) and the checks on their results
 
-.PHONY: scan cts hold route eco views scan-sim scan-sim-bad four-state four-state-bad vt-share vt-share-bad clock-report
+.PHONY: scan cts hold route eco views scan-sim scan-sim-bad four-state four-state-bad async-reset-cone async-reset-cone-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -107,6 +107,22 @@ four-state-bad:
 	! WORK=$(BUILD_DIR)/four_state_bad PATCH=tests/cases/four_state_bad.patch \
 	  scripts/four_state_sim.sh > $(BUILD_DIR)/reports/four_state_bad.txt
 	grep '^FAIL' $(BUILD_DIR)/reports/four_state_bad.txt
+
+# The cleared flops of the reset synchronizers may reach only the synchronizers' own flops.
+reset_synchronizers := u_core_reset_sync u_csr_reset_sync
+async-reset-cone: $(BUILD_DIR)/synth.odb
+	mkdir -p $(BUILD_DIR)/reports
+	DESIGN_DB=$(BUILD_DIR)/synth.odb ALLOW='$(reset_synchronizers)' $(OPENROAD) -exit -no_init -no_splash -threads 1 \
+	  scripts/async_reset_cone.tcl > $(BUILD_DIR)/reports/async_reset_cone.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/async_reset_cone.txt; test $$status = 0
+	grep -q '^PASS' $(BUILD_DIR)/reports/async_reset_cone.txt
+
+# The check must fail on a netlist in which a DROPS register takes the core synchronizer's cleared flop.
+async-reset-cone-bad: $(BUILD_DIR)/synth.odb
+	mkdir -p $(BUILD_DIR)/reports
+	! DESIGN_DB=$(BUILD_DIR)/synth.odb ALLOW='$(reset_synchronizers)' EDIT=tests/cases/async_reset_bad.tcl \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/async_reset_cone.tcl > $(BUILD_DIR)/reports/async_reset_cone_bad.txt
+	grep '^FAIL' $(BUILD_DIR)/reports/async_reset_cone_bad.txt
 
 vt-share: $(BUILD_DIR)/$(LAYOUT).odb
 	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/$(LAYOUT).odb

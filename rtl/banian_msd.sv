@@ -53,7 +53,6 @@ module banian_msd (
   logic         csr_phase_q;
   logic         csr_clk;
   logic         rst;
-  logic         rst_sync_n;
   logic         csr_rst;
 
   // CSRs
@@ -133,16 +132,14 @@ module banian_msd (
     .gclk(csr_clk)
   );
 
-  // Ready and valid outputs are gated by the reset ports themselves rather than by the synchronizers'
-  // first stages. A port-to-port path is the shortest that can meet the 1 ns reset bound less the 900 ps
-  // AXI4-Lite output budget, and the outputs still fall the moment a reset asserts. Inside, the input
-  // handshakes take the core synchronizer's output (rst_sync_n), which falls with the same assertion, so
-  // that the raw reset reaches only the synchronizers' flops.
+  // Ready and valid outputs are gated by the reset ports themselves rather than by the synchronizers.
+  // A port-to-port path is the shortest that can meet the 1 ns reset bound less the 900 ps AXI4-Lite
+  // output budget, and the outputs still fall the moment a reset asserts. Inside, every handshake is
+  // formed from flops of its clock alone, so an assertion between edges changes no register's input.
   msd_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_async_n(rst_sync_n),
     .rst(rst)
   );
 
@@ -150,7 +147,6 @@ module banian_msd (
     .clk(csr_clk),
     .rst_n_in(csr_rst_n),
     .test_mode(test_mode),
-    .rst_async_n(),
     .rst(csr_rst)
   );
 
@@ -194,7 +190,6 @@ module banian_msd (
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_n),
-    .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
     .chest_tdata(chest_tdata),
     .chest_tuser(chest_tuser),
@@ -217,9 +212,12 @@ module banian_msd (
     .channel_aborted(channel_aborted)
   );
 
+  // A change of the held channel drops every tone in flight. The tag alone cannot tell an earlier
+  // channel's late results from the new one's once several channels change within the QR latency.
   msd_qr_engine u_qr (
     .clk(clk),
     .rst(rst),
+    .flush(channel_change),
     .h_valid(h_valid),
     .h_ready(h_ready),
     .h_tone(h_tone),
@@ -270,7 +268,6 @@ module banian_msd (
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_n),
-    .rst_sync_n(rst_sync_n),
     .csr_rst(csr_rst),
     .rxv_tuser(rxv_tuser),
     .rxv_tlast(rxv_tlast),

@@ -8,7 +8,6 @@ module msd_chest_in (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_async_n,
-  input  logic         rst_sync_n,
   input  logic         scan_en,
 
   input  logic [95:0]  chest_tdata,
@@ -77,12 +76,12 @@ module msd_chest_in (
   logic [95:0] column_q [4];
 
   // The port stays closed while rst is high too. rst_async_n rises before rst falls, and a beat
-  // taken on that edge would be lost in the reset. The raw reset port gates only the port itself: inside,
-  // the handshake takes the synchronizer's output instead, which falls with the same assertion but is a
-  // flop of this clock, so the raw reset reaches no register or clock gate enable.
+  // taken on that edge would be lost in the reset. The raw reset port gates only the port itself. The
+  // handshake inside takes flops alone, so no register or clock gate enable sees an assertion between
+  // edges.
   assign ready = ~rst & (ready_q | (state_q == EMPTY & ~beat_q));
   assign chest_tready = rst_async_n & ready;
-  assign handshake = chest_tvalid & ready & rst_sync_n;
+  assign handshake = chest_tvalid & ready;
 
   // accepted beat flags
   always_ff @(posedge clk) begin

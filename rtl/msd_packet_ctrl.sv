@@ -7,7 +7,6 @@ module msd_packet_ctrl (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_async_n,
-  input  logic        rst_sync_n,
   input  logic        csr_rst,
 
   input  logic [4:0]  rxv_tuser,
@@ -117,6 +116,7 @@ module msd_packet_ctrl (
   logic        waiting;
   logic        end_by_newer;
 
+  logic        ready;
   logic        handshake;
   logic        issue_start;
   logic        drop;
@@ -189,10 +189,11 @@ module msd_packet_ctrl (
   end
 
   // Issue cycle
-  // The raw reset port gates only the port; the handshake inside takes the synchronizer's output,
-  // which falls with the same assertion, so the raw reset reaches no register.
-  assign rxv_tready = ready_q & rst_async_n;
-  assign handshake = rxv_tvalid & ready_q & rst_sync_n;
+  // The raw reset port gates only the port. The handshake inside takes flops alone, so a beat offered
+  // as the reset asserts may be counted or not, but no register sees the assertion between edges.
+  assign ready = ready_q & ~rst;
+  assign rxv_tready = ready & rst_async_n;
+  assign handshake = rxv_tvalid & ready;
   assign issue = handshake & issue_q;
   assign issue_start = issue & start_q;
   assign drop = handshake & ~issue_q;

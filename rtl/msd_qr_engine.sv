@@ -5,10 +5,12 @@
 // follow a fixed schedule within the frame, so several tones are in flight and one leaves every 16
 // cycles. The working columns rotate by one row every cycle, which lets every row-serial unit read
 // and write one fixed position. When the finished tone in slot 7 has not been taken by phase 15, the
-// whole engine stops until it is, so an accepted matrix always has room up to the output.
+// whole engine stops until it is, so an accepted matrix always has room up to the output. A flush
+// empties every slot at once.
 module msd_qr_engine (
   input  logic         clk,
   input  logic         rst,
+  input  logic         flush,
   input  logic         h_valid,
   output logic         h_ready,
   input  logic [9:0]   h_tone,
@@ -140,7 +142,7 @@ module msd_qr_engine (
   assign out_valid = !rst && slot_valid[LAST] && phase >= 4'(DONE_PHASE);
   assign out_taken = out_valid && out_ready;
   assign phase_next = run ? phase + 4'd1 : phase;
-  assign last_valid_next = advance ? slot_valid[LAST-1] : slot_valid[LAST] && !out_taken;
+  assign last_valid_next = !flush && (advance ? slot_valid[LAST-1] : slot_valid[LAST] && !out_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,7 +154,9 @@ module msd_qr_engine (
       phase <= phase_next;
       phase_hot <= 16'd1 << phase_next;
       run <= phase_next != 4'd15 || !last_valid_next;
-      if (advance) begin
+      if (flush) begin
+        slot_valid[LAST-1:0] <= '0;
+      end else if (advance) begin
         slot_valid[LAST-1:0] <= {slot_valid[LAST-2:0], h_valid};
       end
       slot_valid[LAST] <= last_valid_next;

@@ -3,7 +3,6 @@ module msd_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_async_n,
   output logic rst
 );
 
@@ -22,14 +21,13 @@ module msd_reset_sync (
     end
   end
 
-  // Every flop of the domain takes its synchronous reset from this plain flop. A skewed asynchronous
-  // reset could otherwise reset one flop of a handshake on one edge and its partner on the next.
+  // Every flop of the domain takes its synchronous reset from this plain flop, the only load of the
+  // two cleared flops. Their output falls between edges, so any other load would see the raw reset.
   always_ff @(posedge clk) begin
     rst_q <= ~sync_n;
   end
 
   // test mode bypass
-  assign rst_async_n = test_mode ? rst_n_in : sync_n;
   assign rst = test_mode ? ~rst_n_in : rst_q;
 
 endmodule

@@ -34,12 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
 
-# raw resets reach only their synchronizers
+# raw resets reach only their synchronizers and the ready and valid outputs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, each released through its own synchronizer"
+reason = "asynchronous reset ports: each clears the two first flops of its own synchronizer, whose plain third flop resets the domain, and closes the domain's ready and valid outputs at once; no other register or clock gate enable depends on the port or on the cleared flops"
 
 [[crossing]]
 scheme = "other"

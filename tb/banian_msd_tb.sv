@@ -362,6 +362,150 @@ module banian_msd_tb;
     end
   endfunction
 
+  // Accepted beats
+
+  function automatic void take_chest_beat(input longint edge_number);
+    if (chest_tuser[0]) begin
+      if (channel_state != EMPTY) begin
+        fail($sformatf("first chest beat of tag %0d accepted while channel %0d is held (packet state %0d)",
+                       chest_tuser[4:1], channel_tag, packet_state));
+      end
+      channel_state = LOADING;
+      channel_failed = 1'b0;
+      channel_tag = chest_tuser[4:1];
+      channel_count = 1;
+      channel_file = chest_file;
+      packet_state = NOT_STARTED;
+      packet_tone = 0;
+      chest_edges[0] = edge_number;
+      if (chest_beat != 0) fail("bench: a channel started on a beat other than its first");
+      if (chest_tlast) begin
+        channel_state = READY;
+        channel_failed = 1'b1;
+        note_event(CHANNEL_SHORT, edge_number);
+      end
+    end else if (channel_state == LOADING) begin
+      if (chest_file != channel_file || chest_beat != channel_count) begin
+        fail($sformatf("bench: chest beat %0d of file %0d taken as beat %0d of file %0d", chest_beat, chest_file,
+                       channel_count, channel_file));
+      end
+      chest_edges[channel_count] = edge_number;
+      channel_count++;
+      if (channel_count == CHANNEL_BEATS) begin
+        channel_state = READY;
+        channel_ready_edge = edge_number;
+        if (!chest_tlast) note_event(CHANNEL_NO_TLAST, edge_number);
+      end else if (chest_tlast) begin
+        channel_state = READY;
+        channel_failed = 1'b1;
+        note_event(CHANNEL_SHORT, edge_number);
+      end
+    end else begin
+      note_chest_drop(edge_number);
+    end
+  endfunction
+
+  // A beat taken on the edge that starts a core reset gives no LLR beat, so it is taken with detect 0
+  function automatic void take_rxv_beat(input longint edge_number, input bit detect);
+    logic [3:0] tag;
+    tag = rxv_tuser[4:1];
+    if (channel_state == EMPTY) begin
+      if (!released_valid || tag_newer(tag, released_tag)) begin
+        fail($sformatf("rxv beat of tag %0d accepted with no channel held; it must wait", tag));
+      end else if (released_failed && tag == released_tag) begin
+        // the failed channel may still be held for a few cycles, so either flag is right
+        dropped_rxv++;
+        if (csr_window(edge_number)) drops_unknown = 1'b1;
+        else if (drops_rxv < 65535) drops_rxv++;
+        if (!status_expected[RXV_FAILED]) status_unknown[RXV_FAILED] = 1'b1;
+        if (!status_expected[RXV_STALE]) status_unknown[RXV_STALE] = 1'b1;
+      end else begin
+        note_rxv_drop(RXV_STALE, edge_number);
+      end
+    end else if (tag_older(tag, channel_tag)) begin
+      note_rxv_drop(RXV_STALE, edge_number);
+    end else if (tag != channel_tag) begin
+      fail($sformatf("rxv beat of tag %0d accepted while channel %0d is held; it must wait", tag, channel_tag));
+    end else if (channel_failed) begin
+      note_rxv_drop(RXV_FAILED, edge_number);
+      if (rxv_tlast) begin
+        if (packet_state == NOT_STARTED && arm_valid && settings_tag == channel_tag) discard_arm(edge_number);
+        packet_state = ENDED;
+      end
+    end else if (packet_state == NOT_STARTED) begin
+      if (!rxv_tuser[0]) begin
+        note_rxv_drop(RXV_STALE, edge_number);
+      end else begin
+        if (!arm_valid || settings_tag != channel_tag) begin
+          fail($sformatf("first beat of packet %0d accepted without settings armed for it (armed %0d tag %0d)",
+                         tag, arm_valid, settings_tag));
+        end
+        packet_const = settings_const;
+        packet_scale = settings_scale;
+        arm_valid = 1'b0;
+        packet_state = RUNNING;
+        if (detect) detect_beat(edge_number);
+        if (rxv_tlast) packet_state = ENDED;
+      end
+    end else begin
+      if (rxv_tuser[0]) note_event(RXV_FIRST, edge_number);
+      if (detect) detect_beat(edge_number);
+      if (rxv_tlast) packet_state = ENDED;
+    end
+    release_if_done(edge_number);
+  endfunction
+
+  // Model values that the core reset keeps
+
+  typedef struct packed {
+    int drops_chest;
+    int drops_rxv;
+    bit drops_unknown;
+    logic [31:0] status_expected;
+    logic [31:0] status_unknown;
+    bit arm_valid;
+    int dropped_chest;
+    int dropped_rxv;
+  } kept_t;
+
+  function automatic kept_t kept_model();
+    kept_t kept;
+    kept.drops_chest = drops_chest;
+    kept.drops_rxv = drops_rxv;
+    kept.drops_unknown = drops_unknown;
+    kept.status_expected = status_expected;
+    kept.status_unknown = status_unknown;
+    kept.arm_valid = arm_valid;
+    kept.dropped_chest = dropped_chest;
+    kept.dropped_rxv = dropped_rxv;
+    return kept;
+  endfunction
+
+  function automatic void restore_kept(input kept_t kept);
+    drops_chest = kept.drops_chest;
+    drops_rxv = kept.drops_rxv;
+    drops_unknown = kept.drops_unknown;
+    status_expected = kept.status_expected;
+    status_unknown = kept.status_unknown;
+    arm_valid = kept.arm_valid;
+    dropped_chest = kept.dropped_chest;
+    dropped_rxv = kept.dropped_rxv;
+  endfunction
+
+  function automatic bit kept_matches(input kept_t kept, input logic [31:0] drops, input logic [31:0] status,
+                                      input logic [31:0] arm);
+    if (!kept.drops_unknown && drops !== {16'(kept.drops_rxv), 16'(kept.drops_chest)}) return 1'b0;
+    if ((status & ~kept.status_unknown) !== (kept.status_expected & ~kept.status_unknown)) return 1'b0;
+    return arm[0] === kept.arm_valid;
+  endfunction
+
+  function automatic string kept_text(input kept_t kept);
+    string drops;
+    drops = kept.drops_unknown ? "unknown" : $sformatf("rxv %0d chest %0d", kept.drops_rxv, kept.drops_chest);
+    return $sformatf("DROPS %s, STATUS %s, ARM %0d", drops, status_names(kept.status_expected & ~kept.status_unknown),
+                     kept.arm_valid);
+  endfunction
+
   // Register writes, applied when bvalid rises
 
   function automatic void apply_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -612,44 +756,7 @@ module banian_msd_tb;
     end
     if (chest_fire) begin
       if (core_first_chest_edge < 0) core_first_chest_edge = edge_number;
-      if (chest_tuser[0]) begin
-        if (channel_state != EMPTY) begin
-          fail($sformatf("first chest beat of tag %0d accepted while channel %0d is held (packet state %0d)",
-                         chest_tuser[4:1], channel_tag, packet_state));
-        end
-        channel_state = LOADING;
-        channel_failed = 1'b0;
-        channel_tag = chest_tuser[4:1];
-        channel_count = 1;
-        channel_file = chest_file;
-        packet_state = NOT_STARTED;
-        packet_tone = 0;
-        chest_edges[0] = edge_number;
-        if (chest_beat != 0) fail("bench: a channel started on a beat other than its first");
-        if (chest_tlast) begin
-          channel_state = READY;
-          channel_failed = 1'b1;
-          note_event(CHANNEL_SHORT, edge_number);
-        end
-      end else if (channel_state == LOADING) begin
-        if (chest_file != channel_file || chest_beat != channel_count) begin
-          fail($sformatf("bench: chest beat %0d of file %0d taken as beat %0d of file %0d", chest_beat, chest_file,
-                         channel_count, channel_file));
-        end
-        chest_edges[channel_count] = edge_number;
-        channel_count++;
-        if (channel_count == CHANNEL_BEATS) begin
-          channel_state = READY;
-          channel_ready_edge = edge_number;
-          if (!chest_tlast) note_event(CHANNEL_NO_TLAST, edge_number);
-        end else if (chest_tlast) begin
-          channel_state = READY;
-          channel_failed = 1'b1;
-          note_event(CHANNEL_SHORT, edge_number);
-        end
-      end else begin
-        note_chest_drop(edge_number);
-      end
+      take_chest_beat(edge_number);
     end
     release_if_done(edge_number);
 
@@ -670,50 +777,7 @@ module banian_msd_tb;
       end
       accept_spacing_valid = 1'b1;
       last_accept_edge = edge_number;
-      if (channel_state == EMPTY) begin
-        if (!released_valid || tag_newer(tag, released_tag)) begin
-          fail($sformatf("rxv beat of tag %0d accepted with no channel held; it must wait", tag));
-        end else if (released_failed && tag == released_tag) begin
-          // the failed channel may still be held for a few cycles, so either flag is right
-          dropped_rxv++;
-          if (csr_window(edge_number)) drops_unknown = 1'b1;
-          else if (drops_rxv < 65535) drops_rxv++;
-          if (!status_expected[RXV_FAILED]) status_unknown[RXV_FAILED] = 1'b1;
-          if (!status_expected[RXV_STALE]) status_unknown[RXV_STALE] = 1'b1;
-        end else begin
-          note_rxv_drop(RXV_STALE, edge_number);
-        end
-      end else if (tag_older(tag, channel_tag)) begin
-        note_rxv_drop(RXV_STALE, edge_number);
-      end else if (tag != channel_tag) begin
-        fail($sformatf("rxv beat of tag %0d accepted while channel %0d is held; it must wait", tag, channel_tag));
-      end else if (channel_failed) begin
-        note_rxv_drop(RXV_FAILED, edge_number);
-        if (rxv_tlast) begin
-          if (packet_state == NOT_STARTED && arm_valid && settings_tag == channel_tag) discard_arm(edge_number);
-          packet_state = ENDED;
-        end
-      end else if (packet_state == NOT_STARTED) begin
-        if (!rxv_tuser[0]) begin
-          note_rxv_drop(RXV_STALE, edge_number);
-        end else begin
-          if (!arm_valid || settings_tag != channel_tag) begin
-            fail($sformatf("first beat of packet %0d accepted without settings armed for it (armed %0d tag %0d)",
-                           tag, arm_valid, settings_tag));
-          end
-          packet_const = settings_const;
-          packet_scale = settings_scale;
-          arm_valid = 1'b0;
-          packet_state = RUNNING;
-          detect_beat(edge_number);
-          if (rxv_tlast) packet_state = ENDED;
-        end
-      end else begin
-        if (rxv_tuser[0]) note_event(RXV_FIRST, edge_number);
-        detect_beat(edge_number);
-        if (rxv_tlast) packet_state = ENDED;
-      end
-      release_if_done(edge_number);
+      take_rxv_beat(edge_number, 1'b1);
     end
 
     // llr: stalled beats hold, and every beat matches the oldest accepted rxv beat
@@ -1180,15 +1244,38 @@ module banian_msd_tb;
   endtask
 
   // Asserts rst_n between two edges, once the wanted handshakes are one edge away, or after limit cycles once
-  // the needed ones are
+  // the needed ones are. The port refuses a pending chest or rxv beat, but the block may still count it as
+  // taken on that edge. We model both outcomes, read the registers that the reset keeps, and go on exactly
+  // with the outcome that the block shows.
   task automatic core_reset_assert(input bit [2:0] want, input bit [2:0] need, input int limit);
     bit [2:0] high;
+    kept_t refused;
+    kept_t taken;
+    longint refused_edges [10];
+    longint taken_edges [10];
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] arm;
+    bit refused_seen;
+    bit taken_seen;
     for (int tries = 0; tries < 4 * limit; tries++) begin
       @(drive_point);
       #(0.25 * period_ns);
       high = {llr_tvalid, rxv_tvalid && rxv_tready, chest_tvalid && chest_tready};
       if ((high & want) == want || (tries >= limit && (high & need) == need)) break;
     end
+
+    // Both outcomes of the pending beats. Only the kept values are restored, because the monitor resets the
+    // channel model at this cycle's sample point.
+    refused = kept_model();
+    refused_edges = event_edge;
+    if (high[0]) take_chest_beat(cycle + 1);
+    if (high[1]) take_rxv_beat(cycle + 1, 1'b0);
+    taken = kept_model();
+    taken_edges = event_edge;
+    restore_kept(refused);
+    event_edge = refused_edges;
+
     rst_n = 1'b0;
     #(0.05 * period_ns);
     if (chest_tready !== 1'b0 || rxv_tready !== 1'b0 || llr_tvalid !== 1'b0) begin
@@ -1198,6 +1285,27 @@ module banian_msd_tb;
     core_reset_coverage |= high;
     $display("[cycle %0d] core reset with chest handshake %b, rxv handshake %b, llr_tvalid %b pending", cycle, high[0],
              high[1], high[2]);
+
+    // outcome chosen by the block
+    if (taken != refused) begin
+      wait_cycles(4);
+      read_register(ADDR_DROPS, drops);
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_ARM, arm);
+      refused_seen = kept_matches(refused, drops, status, arm);
+      taken_seen = kept_matches(taken, drops, status, arm);
+      if (taken_seen && !refused_seen) begin
+        restore_kept(taken);
+        event_edge = taken_edges;
+        $display("[cycle %0d] the beat refused at the core reset was counted as taken", cycle);
+      end else if (refused_seen) begin
+        $display("[cycle %0d] the beat refused at the core reset was not counted", cycle);
+      end else begin
+        fail({$sformatf("core reset: DROPS reads rxv %0d chest %0d, STATUS %s, ARM %0d", drops[31:16], drops[15:0],
+                        status_names(status), arm[0]),
+              ", expected ", kept_text(refused), " with the refused beat not counted, or ", kept_text(taken)});
+      end
+    end
   endtask
 
   // A quiet core reset released in a cycle of the given parity, which moves the block's frame by one
@@ -1397,8 +1505,8 @@ module banian_msd_tb;
       fail($sformatf("first chest handshake after the core reset at edge %0d, expected %0d", core_first_chest_edge,
                      core_first_edge));
     end
-    // a second core reset while the cut channel's rest is being dropped: the beat that the port refused at
-    // the reset is no drop
+    // A second core reset while the cut channel's rest is being dropped. The beat that the port refused at
+    // the reset may count as a drop or not, and core_reset_assert takes the count that DROPS shows.
     wait_cycles(200);
     core_reset_assert(3'b001, 3'b001, 400);
     check_drops("DROPS kept in a core reset while chest beats are dropped");
@@ -1445,8 +1553,8 @@ module banian_msd_tb;
     check_status("after the core resets");
     check_drops("after the core resets");
 
-    // a core reset while stale rxv beats are being dropped: the beat that the port refused at the reset
-    // is no drop, so DROPS counts only the beats taken before and after it
+    // A core reset while stale rxv beats are being dropped. DROPS counts the beats taken before and after
+    // it, and the beat that the port refused at the reset as well if the block counted it.
     start_dropped(4'd3, 40, 1'b0, 1'b0, OFFER_ANY);
     core_reset_assert(3'b010, 3'b010, 400);
     check_drops("DROPS kept in the third core reset");
@@ -1686,6 +1794,69 @@ module banian_msd_tb;
     check_status("after the aborted channels");
     check_drops("after the aborted channels");
     check_status_clearing("flags of the aborted channels");
+  endtask
+
+  // Tag 12 used again after one, two and three one-beat channels. Channel 12 is cut off while its tones
+  // are still in the QR engine, each short channel is released by one dropped rxv beat, and a whole
+  // channel 12 follows at once, so its first rxv beat must wait for its own tone 0. A round ends with
+  // channel 12 released, and the next may not start on that tag, so a quiet core reset separates them.
+  task automatic test_tag_reuse();
+    int cases [3];
+    cases = '{CASE_QAM16, CASE_QAM64, CASE_QAM256};
+
+    for (int round = 0; round < 3; round++) begin
+      int case_id;
+      int first_index;
+      longint first_edge;
+      logic [3:0] tag;
+      case_id = cases[round];
+      if (round > 0) core_reset_on_parity(round % 2);
+
+      // channel 12 cut off after 20, 40 or 60 tones and one beat
+      start_channel(0, 4'd12, 0, 80 * (round + 1) + 1, -1, -1, OFFER_ANY);
+      wait_chest_idle("channel 12 before the abort", 4000);
+
+      // one-beat channels from 13, each released by its own rxv beat
+      for (int index = 0; index <= round; index++) begin
+        tag = 4'(13 + index);
+        start_channel(0, tag, 0, 1, 0, -1, OFFER_ANY);
+        if (index == 0) wait_channel_state(READY, 4'd12, "channel 12 aborted", 100);
+        start_dropped(tag, 1, 1'b1, 1'b1, OFFER_ANY);
+        wait_chest_idle($sformatf("one-beat channel %0d", tag), 400);
+        if (index == round) start_full_channel(case_channel[case_id], 4'd12);
+        wait_rxv_idle($sformatf("rxv beat of channel %0d", tag), 400);
+      end
+
+      // new channel 12 and its packet
+      program_case(4'd12, case_id);
+      wait_channel_state(LOADING, 4'd12, "new channel 12", 400);
+      first_index = detected;
+      start_packet(case_id, 4'd12, case_count[case_id], 1'b1, -1);
+      wait_detected(first_index + 1, "first beat of packet 12", 4000);
+      check_packet_register("packet 12 after the one-beat channels");
+
+      // Tone 0 leaves the QR engine no earlier than its latency after the beat that completes it.
+      first_edge = detect_edges[first_index];
+      $display("[cycle %0d] round %0d: first beat of packet 12 taken %0d cycles after the last chest beat of tone 0",
+               cycle, round + 1, first_edge - chest_edges[3]);
+      if (channel_count < 4 || chest_edges[3] < chest_edges[0] || first_edge < chest_edges[3] + QR_LATENCY) begin
+        fail($sformatf("round %0d: first beat of packet 12 taken at edge %0d, before tone 0 of the new channel 12 %s",
+                       round + 1, first_edge, (channel_count < 4) ? "was complete" :
+                       $sformatf("could leave the QR engine at edge %0d", chest_edges[3] + QR_LATENCY)));
+      end
+
+      // flags and the rest of the channel dropped
+      wait_drained("packet 12", 20000);
+      wait_chest_idle("rest of channel 12", 40000);
+      wait_cycles(20);
+      check_channel("channel 12 released");
+      expect_flag(CHANNEL_ABORTED, 1'b1, "channel 12 cut off");
+      expect_flag(CHANNEL_SHORT, 1'b1, "one-beat channels");
+      expect_flag(RXV_FAILED, 1'b1, "rxv beats of the one-beat channels");
+      check_status($sformatf("after round %0d of tag reuse", round + 1));
+      check_drops($sformatf("after round %0d of tag reuse", round + 1));
+      clear_status();
+    end
   endtask
 
   // DR-3 and DR-8: early and missing chest_tlast and drops, with each event on both csr_clk phases. The block
@@ -2043,6 +2214,7 @@ module banian_msd_tb;
         test_mode = 1'b1;
         test_test_mode();
       end
+      "tag_reuse": test_tag_reuse();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_test();

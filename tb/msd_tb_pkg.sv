@@ -58,6 +58,7 @@ package msd_tb_pkg;
   // Timing bounds
   localparam int MIN_BEAT_SPACING = 8;
   localparam int LATENCY_BOUND = 40;
+  localparam int QR_LATENCY = 124;
   localparam real DETECT_BOUND = 8.0;
   localparam real QR_BOUND = 16.0;
 

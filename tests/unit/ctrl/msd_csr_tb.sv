@@ -39,11 +39,12 @@ module msd_csr_tb;
     .gclk(csr_clk)
   );
 
+  assign csr_rst_async_n = csr_rst_n;
+
   msd_reset_sync u_csr_reset_sync (
     .clk(csr_clk),
     .rst_n_in(csr_rst_n),
     .test_mode(1'b0),
-    .rst_async_n(csr_rst_async_n),
     .rst(csr_rst)
   );
 

@@ -13,11 +13,12 @@ module msd_llr_out_tb;
 
   always #0.5 clk = ~clk;
 
+  assign rst_async_n = rst_n;
+
   msd_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(1'b0),
-    .rst_async_n(rst_async_n),
     .rst(rst)
   );
 

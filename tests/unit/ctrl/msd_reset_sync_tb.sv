@@ -5,7 +5,6 @@ module msd_reset_sync_tb;
   logic clk = 1'b0;
   logic rst_n_in = 1'b0;
   logic test_mode = 1'b0;
-  logic rst_async_n;
   logic rst;
 
   int errors = 0;
@@ -15,18 +14,16 @@ module msd_reset_sync_tb;
     .clk(clk),
     .rst_n_in(rst_n_in),
     .test_mode(test_mode),
-    .rst_async_n(rst_async_n),
     .rst(rst)
   );
 
   always #0.5 clk = ~clk;
 
-  task automatic expect_outputs(input logic async_n, input logic sync_rst, input string what);
+  task automatic expect_reset(input logic sync_rst, input string what);
     checks++;
-    if (rst_async_n !== async_n || rst !== sync_rst) begin
+    if (rst !== sync_rst) begin
       errors++;
-      $display("ERROR %0t %s: rst_async_n=%b rst=%b, expected %b %b", $time, what, rst_async_n, rst,
-               async_n, sync_rst);
+      $display("ERROR %0t %s: rst=%b, expected %b", $time, what, rst, sync_rst);
     end
   endtask
 
@@ -38,29 +35,29 @@ module msd_reset_sync_tb;
   initial begin
     // power-up with the reset asserted
     repeat (3) step();
-    expect_outputs(1'b0, 1'b1, "held in reset");
+    expect_reset(1'b1, "held in reset");
 
-    // release between edges: rst_async_n on the second edge, rst on the third
+    // release between edges: rst falls on the third edge
     #0.3;
     rst_n_in = 1'b1;
     #0.05;
-    expect_outputs(1'b0, 1'b1, "release, before any edge");
+    expect_reset(1'b1, "release, before any edge");
     step();
-    expect_outputs(1'b0, 1'b1, "release, edge 1");
+    expect_reset(1'b1, "release, edge 1");
     step();
-    expect_outputs(1'b1, 1'b1, "release, edge 2");
+    expect_reset(1'b1, "release, edge 2");
     step();
-    expect_outputs(1'b1, 1'b0, "release, edge 3");
+    expect_reset(1'b0, "release, edge 3");
     repeat (4) step();
-    expect_outputs(1'b1, 1'b0, "running");
+    expect_reset(1'b0, "running");
 
-    // assertion between edges is seen at once on rst_async_n, and on rst after the next edge
+    // assertion between edges is seen on rst after the next edge
     #0.4;
     rst_n_in = 1'b0;
     #0.01;
-    expect_outputs(1'b0, 1'b0, "assert, before any edge");
+    expect_reset(1'b0, "assert, before any edge");
     step();
-    expect_outputs(1'b0, 1'b1, "assert, edge 1");
+    expect_reset(1'b1, "assert, edge 1");
 
     // a pulse shorter than a cycle still gives a full reset
     repeat (3) step();
@@ -72,33 +69,33 @@ module msd_reset_sync_tb;
     #0.2;
     rst_n_in = 1'b1;
     #0.01;
-    expect_outputs(1'b0, 1'b1, "short pulse");
+    expect_reset(1'b1, "short pulse");
     step();
-    expect_outputs(1'b0, 1'b1, "short pulse, edge 1");
+    expect_reset(1'b1, "short pulse, edge 1");
     step();
-    expect_outputs(1'b1, 1'b1, "short pulse, edge 2");
+    expect_reset(1'b1, "short pulse, edge 2");
     step();
-    expect_outputs(1'b1, 1'b0, "short pulse, edge 3");
+    expect_reset(1'b0, "short pulse, edge 3");
 
     // test mode follows the port without a clock
     test_mode = 1'b1;
     #0.05;
-    expect_outputs(1'b1, 1'b0, "test mode, released");
+    expect_reset(1'b0, "test mode, released");
     #0.2;
     rst_n_in = 1'b0;
     #0.01;
-    expect_outputs(1'b0, 1'b1, "test mode, asserted");
+    expect_reset(1'b1, "test mode, asserted");
     step();
     step();
     #0.2;
     rst_n_in = 1'b1;
     #0.01;
-    expect_outputs(1'b1, 1'b0, "test mode, released between edges");
+    expect_reset(1'b0, "test mode, released between edges");
     test_mode = 1'b0;
     #0.01;
-    expect_outputs(1'b0, 1'b1, "test mode left while the synchronizer still holds reset");
+    expect_reset(1'b1, "test mode left while the synchronizer still holds reset");
     repeat (3) step();
-    expect_outputs(1'b1, 1'b0, "functional after test mode");
+    expect_reset(1'b0, "functional after test mode");
 
     $display("msd_reset_sync_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin

@@ -26,6 +26,7 @@ module msd_qr_engine_tb;
   msd_qr_engine dut (
     .clk(clk),
     .rst(rst),
+    .flush(1'b0),
     .h_valid(h_valid),
     .h_ready(h_ready),
     .h_tone(h_tone),
