@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test mode
-# Shift holds scan_en and test_mode high. Every clock gate is then forced open by its test
-# enable, and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, which bypasses the reset synchronizers. scan_en stays free, so its paths to
+# the scan flops, the clock gates' test enables and the scan_out gates are timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # CSR clock
@@ -61,6 +60,12 @@ set_input_delay {*}$core_clock -max $half_period $other_inputs
 set_input_delay {*}$core_clock -min 0 $other_inputs
 set_output_delay {*}$core_clock -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# scan_en reaches scan_out through the AND gate at each chain's end, a port-to-port path that the two
+# half-period budgets leave no time for. The test protocol raises scan_en a whole shift cycle before
+# scan_out is first compared, and the scan shift simulation asserts that, so the path gets two cycles.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # resets
 set_input_delay 0 -clock clk [get_ports {rst_n csr_rst_n}]

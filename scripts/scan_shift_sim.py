@@ -88,6 +88,8 @@ module scan_shift_tb;
   localparam int CYCLES = %(cycles)d;
   logic clk = 1'b0;
   logic [15:0] scan_in = '0;
+  logic scan_en = 1'b0;
+  logic scan_en_sampled = 1'b0;
   wire [15:0] scan_out;
   logic [15:0] history [0:CYCLES];
   int errors = 0;
@@ -97,7 +99,7 @@ module scan_shift_tb;
     .clk(clk),
     .rst_n(1'b1),
     .csr_rst_n(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -105,9 +107,17 @@ module scan_shift_tb;
 
   always #%(half)g clk = ~clk;
 
+  always @(posedge clk) scan_en_sampled <= scan_en;
+
   // A bit entered before rising edge i leaves a chain of length L after edge i + L - 1.
   task automatic check(int chain, int length, int parity, int cycle, logic value);
     logic expected;
+    // The shift constraints give scan_en two cycles to scan_out, so no compare may follow its rise
+    // within one cycle.
+    if (!scan_en_sampled) begin
+      $display("chain %%0d cycle %%0d: scan_out compared within a cycle of scan_en rising", chain, cycle);
+      errors++;
+    end
     if (cycle >= length) begin
       expected = history[cycle - length + 1][chain] ^ parity[0];
       if (value !== expected) begin
@@ -118,6 +128,14 @@ module scan_shift_tb;
   endtask
 
   initial begin
+    // scan_out stays low until scan_en rises, a whole cycle ahead of the first shift edge
+    @(posedge clk);
+    #(%(half)g / 2);
+    if (scan_out !== '0) begin
+      $display("scan_out %%b with scan_en low", scan_out);
+      errors++;
+    end
+    scan_en = 1'b1;
     for (int cycle = 1; cycle <= CYCLES; cycle++) begin
       scan_in = $urandom;
       history[cycle] = scan_in;

@@ -139,8 +139,6 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_constraints constraints/func.sdc
 } else {
-  # In the shift mode the registers behind the clock gates are unclocked (the hold stage says why);
-  # their links are repaired in the functional steps.
   read_sdc constraints/shift.sdc
 }
 if {$paths eq "no_csr"} {
