@@ -72,7 +72,8 @@ reason for none) and the test or run that shows it.
      - With SE held at 1 in the flow's shift constraints, OpenSTA passes no edge through the clock gates,
        so gated and CSR registers get no shift hold repair and fail only at sign-off.
      - minor
-     - The flow's constraints leave ``scan_en`` free; sign-off's shift mode holds it at 1.
+     - The flow's constraints leave ``scan_en`` free. Sign-off's shift mode holds only ``test_mode`` at 1
+       and leaves ``scan_en`` free as well, so its paths are timed for setup and hold at the shift clock.
      - first full pass: sign-off in shift mode at FF
    * - DR-10
      - "Each macro carries whole fields" cannot hold, because a 39-bit word has room for three 11- or
@@ -121,9 +122,13 @@ reason for none) and the test or run that shows it.
        it.
      - serious
      - Internal flops take a reset whose assertion is also synchronized to their clock; the asynchronous
-       reset only gates ready and valid outputs.
+       reset only gates ready and valid outputs. The internal handshakes first took the synchronizer's
+       second flop, which is cleared asynchronously and falls between edges. They are now formed from
+       registered state and the plain third flop alone, and the two cleared flops drive only that flop.
      - reset synchronizer structure (two flops with asynchronous clear, then a plain flop); bench runs
-       with resets in mid-traffic; sign-off's reset crossing scheme in the first full pass
+       with resets in mid-traffic; sign-off's reset crossing scheme in the first full pass;
+       ``make async-reset-cone`` on the synthesized netlist (no register outside the synchronizers and
+       no clock gate enable depends on a cleared flop)
    * - R2-4
      - AXI4-Lite delays referred to the internal ``csr_clk`` can hide the clock latency from the ``clk``
        port to the gate, so input hold and output setup are judged optimistically.
@@ -172,8 +177,8 @@ requirements, the specification and the run records, by reading; its findings ar
      - ``scan_in`` to the CSR block's scan inputs missed hold by 35.5 to 39.7 ps in both modes; the flow
        never timed the shift mode.
      - serious
-     - Shift-mode hold repair at FF and SS in the hold stage. OpenSTA leaves the registers behind the
-       clock gates untimed in that mode, so their links are repaired in the functional session.
+     - Shift-mode hold repair at FF and SS in the hold stage. With ``scan_en`` free in the shift
+       constraints, the registers behind the clock gates are timed in that mode too.
      - run 19 (85 endpoints, -38.0 to +10.0 ps at FF); run 20 (shift met at FF and SS before repair)
    * - C-4
      - The clock gates' test enables hung off ``scan_en`` on a string of placement buffers, one BUFx2
@@ -276,6 +281,27 @@ requirements, the specification and the run records, by reading; its findings ar
        to be read before routing.
      - run 30 (sign-off electrical on the routed layout, before the ECO; trial E at the tree and hold
        stages)
+   * - C-14
+     - The QR engine kept its tones in flight across a change of the held channel, and the tone store
+       told them apart by tag alone. When several channels change within the engine's 124 cycles, a
+       channel that carries the tag of an earlier channel still in the engine takes that channel's late
+       tones as its own.
+     - serious
+     - On a start or release of the held channel the QR engine drops every tone in its slots, and the
+       tone store empties its buffer and scoreboard. The interface keeps the rule against reusing the tag
+       just released, because a packet's first beat that arrives before its channel starts is then dropped
+       as ``RXV_STALE``.
+     - bench test ``tag_reuse`` (one, two and three one-beat channels between two channels tagged 12),
+       which failed on the engine without the flush
+   * - C-15
+     - The functional constraints held ``scan_en`` at 0 and the shift constraints at 1, so no sign-off
+       mode timed its paths to the SE pins, the clock gates' test enables and the ``scan_out`` gates,
+       although the specification said that shift timed them.
+     - medium
+     - The shift constraints hold only ``test_mode``, and ``scan_en`` is timed for setup and hold at the
+       shift clock. Its port-to-port path to ``scan_out`` gets two cycles, which the scan shift simulation
+       asserts (``scan_en`` high a whole cycle before the first compare).
+     - ``report_checks -from scan_en`` in the shift mode; run 31's sign-off slack in the shift mode
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.

@@ -188,11 +188,11 @@ derates on cells and wires (10% on the SRAMs).
      - input delay, ps (min, max)
      - output delay, ps (min, max)
    * - streams, AXI4-Lite, divider phase, scan
-     - every port but the resets and the test controls
+     - every port but the resets and ``test_mode``
      - 0, 2,500
      - 0, 2,500
-   * - test controls
-     - ``scan_en``, ``test_mode``
+   * - test mode
+     - ``test_mode``
      - held at 1
      -
    * - resets
@@ -212,9 +212,16 @@ The exceptions of the two modes, each with its reason:
      - func
      - Both are 0 in functional operation. ``test_mode`` would otherwise open port-to-port paths through
        the reset synchronizers' bypass, and ``scan_en`` reaches every scan flop.
-   * - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+   * - ``set_case_analysis 1`` on ``test_mode``
      - shift
-     - Shift holds both high, so every clock gate is forced open and the synchronizers are bypassed.
+     - Shift holds it high, so the synchronizers are bypassed. ``scan_en`` is left free, so that its paths
+       to the scan flops, the clock gates' test enables and the ``scan_out`` gates are timed for setup and
+       hold at the shift clock.
+   * - two cycles from ``scan_en`` to ``scan_out``
+     - shift
+     - The AND gate at each chain's end makes a port-to-port path that the two half-period budgets leave
+       no time for. The test protocol must raise ``scan_en`` a whole shift cycle before ``scan_out`` is
+       first compared, and the scan shift simulation asserts that.
    * - no ``csr_clk`` of its own
      - shift
      - The CSR gate is held open, so the CSR registers shift on ``clk`` through the gate, with the latency
@@ -230,14 +237,14 @@ The exceptions of the two modes, each with its reason:
        falls, and these port-to-port paths have no clock relation.
 
 The constraints are in the views as ``banian_msd_func.sdc`` and ``banian_msd_shift.sdc``, as sign-off
-reads them. They source the sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-which names the register nearest the mean at every corner loaded as the delays' reference pin. A top
-that times a copy from its netlist and SPEF applies the same items with the copy's instance path. These
-are the generated ``csr_clk`` on the copy's gate, the case analysis of the mode on its ``scan_en`` and
-``test_mode``, the reset exceptions and the SRAM derate. With the Liberty views only the mode's case
-analysis at the pins remains, since the views are of the functional mode. Note that the flow's own
-stages free ``scan_en`` and drop its setup paths to get hold repair on the shift paths, and that the
-Liberty views are written without the input driving cell. Neither of these belongs in the top's
+reads them. They source the sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+names the register nearest the mean at every corner loaded as the delays' reference pin. A top that times
+a copy from its netlist and SPEF applies the same items with the copy's instance path. These are the
+generated ``csr_clk`` on the copy's gate, the case analysis of the mode on its ``test_mode`` (and on
+``scan_en`` in the functional mode), the reset exceptions and the SRAM derate. With the Liberty views only
+the mode's case analysis at the pins remains, since the views are of the functional mode. Note that the
+flow's own stages free ``scan_en`` and drop its setup paths to get hold repair on the shift paths, and
+that the Liberty views are written without the input driving cell. Neither of these belongs in the top's
 constraints.
 
 Resets
@@ -314,13 +321,16 @@ invert along a chain, so a chain of odd length delivers the inverse of what ente
 
 An AND gate at the west edge passes each chain to ``scan_out`` only while ``scan_en`` is high. A load
 takes 1,117 shift cycles, 5.6 us at 200 MHz. The four copies give 64 chains. The top may take each to a
-test controller pin, or join the copies' chains end to end (``scan_out[i]`` of one copy to
-``scan_in[i]`` of the next), which gives 16 chains of up to 4,468 flops and 22.3 us a load. Four
-inverting chains joined keep the polarity. ``scan_en`` and ``test_mode`` go to every copy. The block
-times the setup of ``scan_en`` to every scan flop against the 5 ns shift clock, about 500 ps through its
-own tree of 16,000 loads, so the top's distribution must fit in the rest of its 2.5 ns input budget. A
-link between copies is a register-to-register path in shift and must be timed for hold at FF with both
-copies' insertion delays. In functional mode the top holds ``scan_in`` constant.
+test controller pin, or join the copies' chains end to end (``scan_out[i]`` of one copy to ``scan_in[i]``
+of the next), which gives 16 chains of up to 4,468 flops and 22.3 us a load. Four inverting chains joined
+keep the polarity. ``scan_en`` and ``test_mode`` go to every copy. The block's shift mode holds only
+``test_mode`` at 1 and leaves ``scan_en`` free, so the paths from ``scan_en`` to every scan flop, the
+clock gates' test enables and the ``scan_out`` gates are timed for setup and hold against the 5 ns shift
+clock. They take about 500 ps through the block's own tree of 16,000 loads, so the top's distribution must
+fit in the rest of its 2.5 ns input budget. The tester must raise ``scan_en`` at least one shift cycle
+before it first compares ``scan_out``. A link between copies is a register-to-register path in shift
+and must be timed for hold at FF with both copies' insertion delays. In functional mode the top holds
+``scan_in`` constant.
 
 Power
 -----

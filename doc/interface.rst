@@ -104,7 +104,7 @@ both high. A 96-bit beat holds four complex samples, sample i with I at [24i+11:
    * - chest
      - column j of H of tone t, beat 4t + j; 3,984 beats a channel
      - first beat of a channel
-     - channel tag
+     - channel tag, read from the channel's first beat only; ignored on other beats
      - last beat of a channel
    * - rxv
      - received vector of one tone; tones 0 to 995 of each OFDM symbol, symbols back to back
@@ -171,10 +171,12 @@ framing breaks. Accepted chest beats are used or dropped as follows.
 
 The held channel is released once its packet has ended (below), even while it is still loading. The
 block then holds no channel, drops the rest of a released channel's beats as beats with no channel, and
-accepts the next first beat. A channel must not reuse the tag of the channel released just before it,
-because results of the QR engine still in flight are told apart by their tag. While a channel is held,
-``chest_tready`` rises only in the cycle after a beat is first offered, so beats are taken at most every
-second cycle, twice the rate that the QR engine needs. The QR engine takes one tone every 16 cycles, so a channel takes about
+accepts the next first beat. Whenever the held channel changes, the tones of earlier channels still in
+the QR engine are dropped. A channel must not reuse the tag of the channel released just before it,
+because a first beat of its packet that arrives before the channel starts would be dropped as
+``RXV_STALE`` (its tag equals the last released one), and the rest of the packet with it. While a channel
+is held, ``chest_tready`` rises only in the cycle after a beat is first offered, so beats are taken at
+most every second cycle, twice the rate that the QR engine needs. The QR engine takes one tone every 16 cycles, so a channel takes about
 16,000 cycles to load however fast its beats are offered, and ``chest_tready`` falls for that reason too.
 
 Packets
@@ -214,10 +216,14 @@ cycle of an 8-cycle frame, when its tone has been written by the QR engine for t
 LLR output has room for its result, so beats are at least 8 cycles apart, and detection can follow the
 QR engine through the first symbol. A first beat inside a running packet is taken as an ordinary beat and
 sets ``STATUS.RXV_FIRST``. The frame starts in the first cycle after the core reset ends, so the issue
-cycles are cycles 3, 11, 19 and so on from then. A beat must be valid in the cycle before an issue cycle to
-be taken in it, and dropped beats are also taken only in issue cycles. Once a packet has ended, later beats
-of its tag are dropped as ``RXV_STALE``. The beat with ``tlast`` ends the packet. Each accepted beat that is not dropped
-gives exactly one LLR beat. A dropped beat gives none and is counted in ``DROPS``.
+cycles are cycles 3, 11, 19 and so on from then. Each rxv beat is judged in the cycle before an issue
+cycle, on the channel, packet, ``ARM``, written tones and free credits of that cycle; it is taken or dropped
+in the issue cycle, and a newer tag ends the held packet in the cycle in which it is judged. Once a packet
+has ended, later beats of its tag are dropped as ``RXV_STALE``. A beat with ``tlast`` that is taken as a
+tone ends its packet, and so does a failed channel's beat with ``tlast``, which is dropped. The ``tlast``
+of a beat dropped as ``RXV_STALE`` ends nothing (for example a beat other than a first beat while its
+packet has not started). Each accepted beat that is not dropped gives exactly one LLR beat. A dropped beat
+gives none and is counted in ``DROPS``.
 
 Armed settings
 ~~~~~~~~~~~~~~
@@ -242,8 +248,9 @@ is answered with SLVERR; a read of it returns 0 and a write changes nothing. Byt
 set ``ARM`` sends nothing to the core. ``STATUS`` bits 7 to 0 clear only with ``wstrb[0]`` and bits 9 and
 8 only with ``wstrb[1]``. A write to ``STATUS``, ``DROPS`` or ``ARM`` takes effect in the core cycle that
 begins with the ``csr_clk`` edge on which ``bvalid`` rises, and a read accepted after that edge sees it.
-``CHANNEL`` reads 0 while no channel is held, and ``PACKET`` keeps the last packet's settings after it
-ends; both follow the core reset, not the CSR reset.
+While no channel is held, ``CHANNEL`` reads state 0, failed 0 and tones 0 with the tag of the last
+released channel and packet 2 (ended), or 0 after the core reset. ``PACKET`` keeps the last packet's
+settings after it ends. Both follow the core reset, not the CSR reset.
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +290,15 @@ ends; both follow the core reset, not the CSR reset.
      - ``DROPS``
      - RO, write clears
      - 0
-     - [15:0] chest beats dropped, [31:16] rxv beats dropped; each saturates at 65,535; any write clears
-       both
+     - [15:0] chest beats dropped, [31:16] rxv beats dropped; each saturates at 65,535; any write, whatever
+       its strobes, clears both
    * - 0x18
      - ``CHANNEL``
      - RO
      - 0
      - [1:0] state (0 EMPTY, 1 LOADING, 2 READY), [2] failed, [7:4] tag, [17:8] tones written, [19:18]
-       packet (0 not started, 1 running, 2 ended)
+       packet (0 not started, 1 running, 2 ended); 0x00080030 once tag 3's channel is released, however
+       its packet ended
    * - 0x1C
      - ``PACKET``
      - RO
@@ -332,7 +340,7 @@ ends; both follow the core reset, not the CSR reset.
      - the block clears ``ARM`` without starting its packet
    * - 9
      - ``RXV_FIRST``
-     - a first beat arrives inside a running packet
+     - a first beat inside a running packet is detected
 
 The flags and counters sit on the core side of the block, so an event that lasts one core cycle is never
 lost between ``csr_clk`` edges. A flag is set by its event and cleared by writing 1 to it.
@@ -372,6 +380,12 @@ Requests that meet
    * - rxv beat for a tone and the QR engine's write of that tone
      - the beat waits for the next frame
 
+A chest beat's drop, ``CHANNEL_SHORT`` and ``CHANNEL_NO_TLAST`` fall in the cycle after its handshake, a new
+channel is held from the cycle after that, and ``CHANNEL_ABORTED`` falls in the first cycle in which a first
+beat is offered while the channel loads. ``RXV_STALE``, ``RXV_FAILED``, ``RXV_FIRST``, an rxv drop and
+``ARM_DISCARDED`` by a failed channel's ``tlast`` fall in the issue cycle, and ``PACKET_NO_TLAST`` and
+``ARM_DISCARDED`` by a newer or waiting beat in the cycle before it.
+
 Resets
 ------
 
@@ -397,6 +411,11 @@ rises.
        falls; a transfer in progress is dropped
      - registers at their reset values, ``ARM`` 0; a running packet keeps its latched settings, and a
        first beat waiting for settings keeps waiting
+
+The core runs to the end of the cycle in which ``rst_n`` falls, and the events of that cycle take effect
+in ``STATUS``, ``DROPS`` and ``ARM``. A chest or rxv beat offered in that cycle while its ready was high is
+refused at the port, but the block takes it all the same, so a drop, a flag or the taking of ``ARM``
+that the beat causes is kept as for a taken beat.
 
 In the first cycle after the core reset ends, ``chest_tready`` is high and a first chest beat offered
 then is accepted and starts a channel; ``rxv_tready`` stays low until a channel is held; ``llr_tvalid`` is

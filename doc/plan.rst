@@ -283,7 +283,10 @@ A read of tone t is issued only when the scoreboard shows tone t written for the
 macros' read data is valid only in the cycle after a read, since the kit's model drives X otherwise. The
 context register holds the tone's fields from f = 3 until the next frame's capture at f = 2, which covers
 the issue cycle and the seven cycles after it. The QR engine's results wait in a two-tone buffer, which
-drains at one tone per 8 cycles while it fills at one per 16.
+drains at one tone per 8 cycles while it fills at one per 16. When the held channel changes (a channel
+starts or is released), the QR engine drops every tone in its slots and the tone store empties its buffer
+and scoreboard, so the store takes only the held channel's results. A tag cannot tell them apart, since
+several channels can change within the engine's 124 cycles.
 
 Internal interfaces
 -------------------
@@ -317,18 +320,21 @@ synchronizer. Matrix fields are packed as below everywhere.
      - 8
      - order[k] at [2k+1 : 2k]
 
-``msd_qr_engine``: ``h_valid``, ``h_ready``, ``h_tone[9:0]``, ``h_tag[3:0]``, ``h_matrix[383:0]`` in; and
-``out_valid``, ``out_ready``, ``out_tone[9:0]``, ``out_tag[3:0]``, ``out_q[351:0]``, ``out_rdiag[47:0]``,
-``out_roff[143:0]``, ``out_rinv[47:0]``, ``out_order[7:0]`` out. A matrix is taken when ``h_valid`` and
-``h_ready`` are both high, and a result is held until ``out_ready``. With ``out_ready`` high the engine
-takes a matrix every 16 cycles. Tones leave in the order they entered.
+``msd_qr_engine``: ``flush``, ``h_valid``, ``h_ready``, ``h_tone[9:0]``, ``h_tag[3:0]``,
+``h_matrix[383:0]`` in; and ``out_valid``, ``out_ready``, ``out_tone[9:0]``, ``out_tag[3:0]``,
+``out_q[351:0]``, ``out_rdiag[47:0]``, ``out_roff[143:0]``, ``out_rinv[47:0]``, ``out_order[7:0]`` out. A
+matrix is taken when ``h_valid`` and ``h_ready`` are both high, and a result is held until ``out_ready``.
+With ``out_ready`` high the engine takes a matrix every 16 cycles. Tones leave in the order they entered.
+``flush`` (a start or release of the held channel) empties every slot at once.
 
 ``msd_detector``: ``scan_en`` for its clock gates, ``issue`` (one cycle, only in the frame's issue cycle),
 ``issue_x[95:0]``,
 ``issue_user[4:0]``, ``issue_last``, ``issue_const[2:0]``, ``issue_scale[15:0]``, and the context
 ``ctx_q``, ``ctx_rdiag``, ``ctx_roff``, ``ctx_rinv``, ``ctx_order``, which stay stable from the issue cycle
-through the seven cycles after it. Out: ``out_valid`` (one cycle, exactly ``DETECT_LATENCY`` cycles after
-``issue``), ``out_llr[287:0]``, ``out_user[4:0]``, ``out_last``. The detector never stalls. The parameter
+through the seven cycles after it. ``issue_x``, ``issue_user``, ``issue_last``, ``issue_const`` and
+``issue_scale`` are sampled with ``issue``. Out: ``out_valid`` (one cycle, exactly ``DETECT_LATENCY`` cycles
+after ``issue``), ``out_llr[287:0]``, ``out_user[4:0]``, ``out_last``. The detector never stalls. ``rst``
+drops every issue in flight, and no ``out_valid`` follows for them. The parameter
 ``NUM_BRANCHES`` (2 to 8) sets the branch count.
 
 ``msd_llr_out``: ``reserve`` (the issue pulse) takes a credit, ``credit_ok`` says one is free, ``push``
@@ -413,20 +419,24 @@ Each reset is asserted asynchronously and released by its own synchronizer (``ms
 with an asynchronous clear, and a third, plain flop gives the synchronous reset that every other flop uses.
 An asynchronous assertion that reached synchronous-reset flops directly could reset one flop of a handshake
 at one edge and its partner at the next, through the skew of the reset tree. The reset ports themselves
-gate only the ready and valid outputs, so that these fall the moment a reset asserts. Inside, the chest
-and rxv handshakes are gated by the core synchronizer's second flop, which falls with the same assertion
-but is a flop of ``clk``: the raw reset reaches no register or clock gate enable but the synchronizers'
-own flops (run 10's crossing check found it at 90 registers and enables through the gated readies).
+gate only the ready and valid outputs (``chest_tready``, ``rxv_tready``, ``llr_tvalid`` and the AXI4-Lite
+readies and valids), so that these fall the moment a reset asserts. The handshakes inside are formed from
+flops of ``clk`` alone (``ready_q`` and ``rst``, the synchronizer's third flop), and the two cleared flops
+of a synchronizer drive only its third flop. In functional mode, no register that the core reset keeps
+(the CSR values, ``ARM``, ``STATUS`` and ``DROPS``) and no clock gate enable therefore has an input that
+changes with ``rst_n`` between clock edges, while a beat offered at the moment of assertion may be counted
+or not. The project's ``async-reset-cone`` check holds the synthesized netlist to this.
 ASAP7 has no scan flop with an asynchronous reset, so the four synchronizer flops with a clear stay out of
 the scan chains.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at
 200 MHz, every clock gate is held open by its SE pin, and the reset synchronizers are bypassed. Full scan
 uses 16 chains of ``SDFH`` flops, whose QN output inverts along the chain. The functional constraints
-hold ``scan_en`` at 0 and the shift constraints at 1. The flow stages free it again after reading the
-functional constraints, so that shift paths are repaired for hold, and drop only its setup paths there:
-``scan_en`` is constant in functional operation, and its setup to every scan flop (about 500 ps through a
-tree of 16,000 loads) is timed against the 5 ns shift clock in the ``shift`` mode.
+hold ``scan_en`` at 0. The shift constraints hold only ``test_mode`` at 1 and leave ``scan_en`` free, so
+its paths to the SE pins of the scan flops, the clock gates' test enables and the ``scan_out`` gates (about
+500 ps through a tree of 16,000 loads) are timed for setup and hold against the 5 ns shift clock. The flow
+stages also free ``scan_en`` after reading the functional constraints, so that these paths are repaired for
+hold there too, and drop only its setup paths, because ``scan_en`` is constant in functional operation.
 
 Clock tree
 ~~~~~~~~~~
