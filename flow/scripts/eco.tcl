@@ -6,8 +6,9 @@
 #   hold        (func, SS and FF): hold repair at both corners, with the csr_clk paths left out
 #   hold_csr_ff (func, FF): hold repair of the csr_clk paths alone
 #   hold_csr_ss (func, SS): the same at SS
-#   shift       (shift, SS, TT and FF): hold repair of the scan paths, then of the paths from the
-#               ports that only shift mode times so, to a 25 ps margin
+#   shift       (shift, SS, TT and FF): setup repair of the reset ports' 1 ns paths, hold repair of
+#               the scan paths, then of the paths from the ports that only shift mode times so, to a
+#               25 ps margin
 #   typical     (func, TT): hold repair at TT
 #   finish      (func, SS): setup repair
 #   final       (func, SS and FF): setup repair, then hold repair at both corners, the csr_clk
@@ -326,6 +327,12 @@ if {$step eq "setup"} {
 } else {
   # The last step reads setup afresh first, for the reason above, and repairs it to the same margin.
   if {$step eq $last_step} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+    report_slack "setup repaired"
+  }
+  # In shift the reset ports reach every register past the bypassed synchronizers, bounded to 1 ns,
+  # which no functional step times. Run 31's hold stage left them at -13.0 ps at SS.
+  if {$step eq "shift"} {
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
     report_slack "setup repaired"
   }
