@@ -89,7 +89,7 @@ module scan_shift_tb;
   logic clk = 1'b0;
   logic [15:0] scan_in = '0;
   logic scan_en = 1'b0;
-  logic scan_en_sampled = 1'b0;
+  realtime scan_en_rise = -1.0;
   wire [15:0] scan_out;
   logic [15:0] history [0:CYCLES];
   int errors = 0;
@@ -107,14 +107,12 @@ module scan_shift_tb;
 
   always #%(half)g clk = ~clk;
 
-  always @(posedge clk) scan_en_sampled <= scan_en;
-
   // A bit entered before rising edge i leaves a chain of length L after edge i + L - 1.
   task automatic check(int chain, int length, int parity, int cycle, logic value);
     logic expected;
     // The shift constraints give scan_en two cycles to scan_out, so no compare may follow its rise
     // within one cycle.
-    if (!scan_en_sampled) begin
+    if (scan_en_rise < 0.0 || $realtime - scan_en_rise < %(period)g) begin
       $display("chain %%0d cycle %%0d: scan_out compared within a cycle of scan_en rising", chain, cycle);
       errors++;
     end
@@ -136,6 +134,7 @@ module scan_shift_tb;
       errors++;
     end
     scan_en = 1'b1;
+    scan_en_rise = $realtime;
     for (int cycle = 1; cycle <= CYCLES; cycle++) begin
       scan_in = $urandom;
       history[cycle] = scan_in;
@@ -152,6 +151,7 @@ endmodule
             "cycles": cycles,
             "ties": "\n".join(ties),
             "half": SHIFT_PERIOD_NS / 2,
+            "period": SHIFT_PERIOD_NS,
             "count": len(chains),
             "checks": "\n".join(checks),
         })
