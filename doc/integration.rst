@@ -326,8 +326,9 @@ of the next), which gives 16 chains of up to 4,468 flops and 22.3 us a load. Fou
 keep the polarity. ``scan_en`` and ``test_mode`` go to every copy. The block's shift mode holds only
 ``test_mode`` at 1 and leaves ``scan_en`` free, so the paths from ``scan_en`` to every scan flop, the
 clock gates' test enables and the ``scan_out`` gates are timed for setup and hold against the 5 ns shift
-clock. They take about 500 ps through the block's own tree of 16,000 loads, so the top's distribution must
-fit in the rest of its 2.5 ns input budget. The tester must raise ``scan_en`` at least one shift cycle
+clock. The latest of them reaches a clock gate's test enable 587 ps after the port at SS through the
+block's own tree of 18,000 loads (run 31), so the top's distribution must settle within the rest of its
+2.5 ns input budget, 1.9 ns. The tester must raise ``scan_en`` at least one shift cycle
 before it first compares ``scan_out``. A link between copies is a register-to-register path in shift
 and must be timed for hold at FF with both copies' insertion delays. In functional mode the top holds
 ``scan_in`` constant.

@@ -433,8 +433,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 200 MHz, every clock gate is held open by its SE pin, and the reset synchronizers are bypassed. Full scan
 uses 16 chains of ``SDFH`` flops, whose QN output inverts along the chain. The functional constraints
 hold ``scan_en`` at 0. The shift constraints hold only ``test_mode`` at 1 and leave ``scan_en`` free, so
-its paths to the SE pins of the scan flops, the clock gates' test enables and the ``scan_out`` gates (about
-500 ps through a tree of 16,000 loads) are timed for setup and hold against the 5 ns shift clock. The flow
+its paths to the SE pins of the scan flops, the clock gates' test enables and the ``scan_out`` gates (587 ps at SS through a tree of
+18,000 loads in run 31) are timed for setup and hold against the 5 ns shift clock. The flow
 stages also free ``scan_en`` after reading the functional constraints, so that these paths are repaired for
 hold there too, and drop only its setup paths, because ``scan_en`` is constant in functional operation.
 

@@ -112,3 +112,56 @@ capture register at 1,607 ps at SS, tree stage), so the port transition, five ce
 64.5 ps setup have about 225 ps. The synthesized path is the same before and after the repairs
 (six cells, 194 ps with ideal wires); runs 29 and 30 did not list it, and the cause of the loss on this
 placement was not traced further. Picture: ``figures/route-run31.png``.
+
+Sign-off
+--------
+
+``make signoff THREADS=10 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` on the ECO layout, at ``57a2a54``.
+The project's own checks passed, each bad case failing as it must (four-state simulation, reset cone,
+scan shift simulation through 16 chains). The command's groups, as they ended (its routing, levels,
+goals, faults and record groups had not ended when this record landed, 90 minutes in, so the run has
+no verdict here and ``runs/signoff.csv`` was not rewritten):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench (15 of 15), coverage, equiv, mutants, gatesim (24 of 24),
+         rtl (7 of 7), drc, lvs, parasitics, corners, power, crossings, grid, macros, placement,
+         exceptions (3 of 3), constrained, sdc
+   electrical  every item passes; fails only on the pending row of run 30, which is now removed
+   clocks      every item passes; the same, row removed
+   OPEN  slack  35 of 42 items passed
+         fail setup/func/SS: -0.033347 ns, rxv_tvalid to u_detector.u_context.gen_slot[0].u_slot.u_clock_gate.u_icg/ENA; 13 of 36300 endpoints miss, by 0.182 ns in all
+         fail hold/func/SS: -0.004658 ns, chest_tdata[74] to u_chest_in.h_matrix[266]$_DFF_P_/D; 1 of 36298 endpoints miss
+         fail hold/func/FF: -0.003516 ns, the same; 8 endpoints miss
+         fail hold/shift/SS: -0.004449 ns, the same; 1 of 54308 endpoints miss
+   OPEN  ir     1 of 2 items passed
+         fail drop/VSS: 3.2037 % (at most 3), 22.4 mV at clkbuf_6_0_0_clk_regs (107.946, 15.12)
+
+Shift mode now times 54,308 endpoints against 36,298 in func, since the registers behind the clock
+gates are clocked there too. Its worst ``scan_en`` path reaches a clock gate's test enable 587 ps after
+the port at SS, with +1,545 ps of setup slack; shift setup's worst is the reset ports' 1 ns bound, met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30 (routed, before its ECO)
+     - run 31 (ECO layout, whole run)
+   * - setup at SS
+     - -42.4 ps, 269 endpoints
+     - -33.3 ps, 13 endpoints
+   * - hold
+     - -19.9 ps at SS
+     - -4.7 ps at SS, -3.5 ps at FF
+   * - clock pin slew, port skew
+     - 65.4 ps on 42 pins; skew passes
+     - pass
+   * - slew
+     - 404.3 ps on 33 pins
+     - passes
+   * - IR drop, VSS
+     - 3.09%
+     - 3.20%
+
+Not done: the setup miss on the context gates, the stream input hold and the VSS drop are not traced
+beyond what is written here; the three groups still running at landing are unread.
