@@ -283,3 +283,12 @@ Runs
      - not read
      - router 0, antenna 0
      - 49,665 routed, 46% of the core
+   * - 31
+     - ``57a2a54``
+     - whole sign-off on the ECO layout of the repaired RTL (routing, levels, goals, faults and record groups unread at landing)
+     - -33.3
+     - -0.18
+     - -3.5 (-4.7 at SS)
+     - 0 (global route)
+     - router 0, ECO route 0, antenna 0; sign-off DRC passes
+     - 49,415 routed, 46% of the core
