@@ -7,9 +7,9 @@ THREADS ?= 10
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3
-# The layout that sign-off, the views and the own checks judge: eco, the ECO's database on the routed
-# one, or final, the routing stage's.
-LAYOUT ?= eco
+# The layout that sign-off, the views and the own checks judge: eco2, the second ECO round's database,
+# or an earlier one (eco, the ECO's; final, the routing stage's).
+LAYOUT ?= eco2
 export BUILD_DIR FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 

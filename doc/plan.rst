@@ -619,8 +619,15 @@ M4 rails on M5. Static IR drop is judged with feed points on M9 at a 50 um pitch
 modem die's bumps land, with 3 mW for each active macro, against 3% of the supply. Signal routing uses M1
 to M7.
 
-The M9 straps come in VSS and VDD pairs every 25 um, so every second VDD strap carries a column of VDD
-bumps 50 um apart, and the VSS bumps sit on the straps between them, 25 um off in both directions. That
-gives 48 VDD and 35 VSS bumps on the die. We take a bump pad as 16 um across, covering 16 um of its
+The grid stage lays the M8 and M9 straps in VSS and VDD pairs every 25 um, 1.6 um wide. Every second
+VDD strap carries a column of VDD bumps 50 um apart, and the VSS bumps sit on the straps between them,
+25 um off in both directions. That gives 48 VDD and 35 VSS bumps on the die. With that mesh alone the
+static drop reached 3.2% on VSS and 2.7% on VDD (run 31), spread smoothly over the logic in the south
+half of the die and highest 31 um south of the nearest VSS bump row, which points at the top mesh
+rather than at a rail. The kit allows M8 and M9 no wider than 2 um, and neither layer carries signals,
+so the second ECO round adds a pair midway between the grid stage's own on both layers, with the grid's
+via arrays at every new crossing (M8 to M9, and M7 to M8 where a new M8 strap crosses an M7 strap of
+its net). On run 31's ECO layout that took VSS to 1.43% and VDD to 1.11% (the sign-off's ir group on a
+trial copy, run 32). The bumps stay on the grid stage's straps. We take a bump pad as 16 um across, covering 16 um of its
 strap, so each bump feeds the strap at five points 4 um apart rather than at one, which would overstate the drop
 in the thin M9. ``scripts/bump_sources.py`` writes these points into ``signoff/bumps.toml``.

@@ -1,12 +1,13 @@
 # Stages after placement (scan, clock tree, routing, ECO) and the checks on their results
 
-.PHONY: scan cts hold route eco views scan-sim scan-sim-bad four-state four-state-bad async-reset-cone async-reset-cone-bad vt-share vt-share-bad clock-report
+.PHONY: scan cts hold route eco eco2 views scan-sim scan-sim-bad four-state four-state-bad async-reset-cone async-reset-cone-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
+eco2: $(BUILD_DIR)/eco2.odb
 
 stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
@@ -14,12 +15,18 @@ stamp_hold := flow/scripts/hold.tcl flow/scripts/settings.tcl constraints/func.s
 stamp_route := flow/scripts/route.tcl flow/scripts/settings.tcl
 stamp_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/spef_filter.py flow/scripts/settings.tcl constraints/func.sdc constraints/shift.sdc
 stamp_eco_route := flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl constraints/func.sdc
+stamp_eco2 := flow/scripts/eco2.tcl flow/scripts/eco_procs.tcl flow/scripts/spef_filter.py flow/scripts/settings.tcl \
+  constraints/func.sdc constraints/shift.sdc
+stamp_eco2_route := flow/scripts/eco2_route.tcl flow/scripts/eco_procs.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl \
+  constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
 settings_hold = $(settings_place)
 settings_route = $(settings_floorplan) $(shell klayout -v)
 settings_eco = $(settings_route) $(DONT_USE_CELLS)
 settings_eco_route = $(settings_route)
+settings_eco2 = $(settings_eco)
+settings_eco2_route = $(settings_route)
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 	$(call stage,scan)
@@ -48,7 +55,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold.odb $(BUILD_DIR)/stamps/route.sha256
 
 # The ECO repairs slew, setup and hold on the routed database, legalises and routes the changed nets
 # globally (eco_placed.odb), then routes them in detail, fills, streams and extracts (eco.odb). make
-# signoff judges it unless LAYOUT=final.
+# The second round below starts from it.
 # The steps, in the order that flow/scripts/eco.tcl gives them
 eco_steps := setup hold hold_csr_ff hold_csr_ss shift typical finish final
 $(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stamps/eco.sha256
@@ -68,6 +75,25 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.
 	  rm $(BUILD_DIR)/eco_route.retry; \
 	done
 	$(call drc_clean,$(BUILD_DIR)/reports/eco_drc.rpt)
+
+# The second round repairs what the ECO's route left, on its routed and extracted database
+# (flow/scripts/eco2.tcl), and routes its changes in the same way (eco2.odb). make signoff judges it
+# unless LAYOUT names an earlier layout.
+eco2_steps := ports setup hold hold_csr_ff hold_csr_ss shift typical final
+$(BUILD_DIR)/eco2_placed.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/stamps/eco2.sha256
+	for step in $(eco2_steps); do \
+	  ECO2_STEP=$$step $(call timed,eco2_'$$step') $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/eco2_$$step.log flow/scripts/eco2.tcl || exit 1; \
+	done
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2_placed.odb $(BUILD_DIR)/stamps/eco2_route.sha256
+	rm -f $(BUILD_DIR)/eco2_reroute.txt $(BUILD_DIR)/eco2_route.retry
+	for attempt in 1 2 3 4 5; do \
+	  $(call stage,eco2_route) && break; \
+	  test -f $(BUILD_DIR)/eco2_route.retry && test $$attempt -lt 5 || exit 1; \
+	  rm $(BUILD_DIR)/eco2_route.retry; \
+	done
+	$(call drc_clean,$(BUILD_DIR)/reports/eco2_drc.rpt)
 
 # hand-off views
 # They are written from the layout that sign-off judges (LAYOUT). One session a corner, SS first,

@@ -6,10 +6,10 @@ design = "design.json"
 # default minute under CI load, where one such mutant went unresolved.
 patience = 2
 
-# The layout judged: eco (the ECO's database on the routed one) by default; -D layout=final judges
-# the routing stage's.
+# The layout judged: eco2 (the second ECO round's database) by default; -D layout=eco judges the
+# ECO's, and -D layout=final the routing stage's.
 [vars]
-layout = "eco"
+layout = "eco2"
 
 [files]
 synth = "build/banian_msd/synth.v"
