@@ -7,9 +7,10 @@ THREADS ?= 10
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3
-# The layout that sign-off, the views and the own checks judge: eco2, the second ECO round's database,
-# or an earlier one (eco, the ECO's; final, the routing stage's).
-LAYOUT ?= eco2
+# The layout that sign-off, the views and the own checks judge: eco_vt, the second ECO round's
+# database with its threshold voltage swaps, or an earlier one (eco2, the second round's; eco, the
+# ECO's; final, the routing stage's).
+LAYOUT ?= eco_vt
 export BUILD_DIR FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 

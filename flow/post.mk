@@ -1,6 +1,6 @@
 # Stages after placement (scan, clock tree, routing, ECO) and the checks on their results
 
-.PHONY: scan cts hold route eco eco2 views scan-sim scan-sim-bad four-state four-state-bad async-reset-cone async-reset-cone-bad vt-share vt-share-bad clock-report
+.PHONY: scan cts hold route eco eco2 eco_vt views scan-sim scan-sim-bad four-state four-state-bad async-reset-cone async-reset-cone-bad vt-share vt-share-bad clock-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -8,6 +8,7 @@ hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
+eco_vt: $(BUILD_DIR)/eco_vt.odb
 
 stamp_scan := flow/scripts/scan.tcl flow/scripts/settings.tcl constraints/func.sdc
 stamp_cts := flow/scripts/cts.tcl flow/scripts/settings.tcl constraints/func.sdc
@@ -19,6 +20,8 @@ stamp_eco2 := flow/scripts/eco2.tcl flow/scripts/eco_procs.tcl flow/scripts/spef
   constraints/func.sdc constraints/shift.sdc
 stamp_eco2_route := flow/scripts/eco2_route.tcl flow/scripts/eco_procs.tcl flow/scripts/stream.tcl flow/scripts/settings.tcl \
   constraints/func.sdc
+stamp_eco_vt := flow/scripts/eco_vt.tcl flow/scripts/eco_procs.tcl flow/scripts/stream.tcl flow/scripts/extract.tcl \
+  flow/scripts/settings.tcl constraints/func.sdc
 settings_scan = $(settings_place)
 settings_cts = $(settings_place)
 settings_hold = $(settings_place)
@@ -27,6 +30,7 @@ settings_eco = $(settings_route) $(DONT_USE_CELLS)
 settings_eco_route = $(settings_route)
 settings_eco2 = $(settings_eco)
 settings_eco2_route = $(settings_route)
+settings_eco_vt = $(settings_route)
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/stamps/scan.sha256
 	$(call stage,scan)
@@ -77,8 +81,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb $(BUILD_DIR)/stamps/eco_route.
 	$(call drc_clean,$(BUILD_DIR)/reports/eco_drc.rpt)
 
 # The second round repairs what the ECO's route left, on its routed and extracted database
-# (flow/scripts/eco2.tcl), and routes its changes in the same way (eco2.odb). make signoff judges it
-# unless LAYOUT names an earlier layout.
+# (flow/scripts/eco2.tcl), and routes its changes in the same way (eco2.odb).
 eco2_steps := ports setup hold hold_csr_ff hold_csr_ss shift typical final
 $(BUILD_DIR)/eco2_placed.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/stamps/eco2.sha256
 	for step in $(eco2_steps); do \
@@ -94,6 +97,12 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2_placed.odb $(BUILD_DIR)/stamps/eco2_rou
 	  rm $(BUILD_DIR)/eco2_route.retry; \
 	done
 	$(call drc_clean,$(BUILD_DIR)/reports/eco2_drc.rpt)
+
+# Threshold voltage swaps on the second round's layout, its wires kept (flow/scripts/eco_vt.tcl), then
+# its extraction. make signoff judges it unless LAYOUT names an earlier layout.
+$(BUILD_DIR)/eco_vt.odb: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/stamps/eco_vt.sha256
+	$(call stage,eco_vt)
+	DESIGN=eco_vt $(call stage,extract)
 
 # hand-off views
 # They are written from the layout that sign-off judges (LAYOUT). One session a corner, SS first,

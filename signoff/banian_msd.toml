@@ -6,10 +6,10 @@ design = "design.json"
 # default minute under CI load, where one such mutant went unresolved.
 patience = 2
 
-# The layout judged: eco2 (the second ECO round's database) by default; -D layout=eco judges the
-# ECO's, and -D layout=final the routing stage's.
+# The layout judged: eco_vt (the second ECO round's database with its threshold voltage swaps) by
+# default; -D layout=eco2, eco or final judges an earlier one.
 [vars]
-layout = "eco2"
+layout = "eco_vt"
 
 [files]
 synth = "build/banian_msd/synth.v"
