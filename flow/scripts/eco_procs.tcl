@@ -149,8 +149,15 @@ proc add_top_straps {} {
     foreach strap $new_m8 {
       odb::dbSBox_create $swire $m8 {*}$strap STRIPE
     }
+    # Each new M9 strap is a supply pin too, as the grid stage's are, so that the abstract obstructs
+    # it outside the bump pads like the others.
+    set bpin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    if {$bpin eq ""} {
+      error "top straps: $name has no block pin"
+    }
     foreach strap $new_m9 {
       odb::dbSBox_create $swire $m9 {*}$strap STRIPE
+      odb::dbBox_create $bpin $m9 {*}$strap
     }
 
     # M8 to M9 at every crossing that involves a new strap
