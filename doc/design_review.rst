@@ -247,12 +247,16 @@ requirements, the specification and the run records, by reading; its findings ar
      - Hold in shift at FF misses by 5.9 ps on 8 paths from ``s_axil_araddr`` into the CSR block's read
        data, which the ECO's shift session at FF read at +5.2 ps (run 28).
      - medium
-     - Open. Run 29's ECO loaded SS, TT and FF in its shift step and repaired every path from a port
-       again to 25 ps (14 endpoints, 13 cells), yet sign-off read the same path at -5.8 ps at FF: the
-       flow's reading of these port paths differs from sign-off's by about 31 ps. Sign-off's port
-       budget at FF is set against ``u_qr.entry_im[6][69]``, 279.7 ps, against a mean of about
-       299 ps; which register the flow's session took was not read. Not traced further.
-     - runs 28 and 29 (sign-off slack group)
+     - Traced in run 32. The reference register is not the cause: a session with SS and FF loaded on
+       run 31's ECO layout and its own extraction read ``chest_tdata[74]`` at -4.6 ps at SS, as
+       sign-off did (-4.7 ps). The ECO's detailed route moves wires beside the cells that it adds, and
+       the ECO's sessions read every net they did not change with the routing stage's extraction: the
+       port net of ``chest_tdata[74]``, which no session changed, went from 15.8 to 10.9 fF, and the
+       same path read +12.5 ps in the ECO's last session. A second ECO round now reads the routed ECO
+       layout with its own extraction and repairs what is left; its first session read exactly
+       sign-off's -33.3 ps setup and -4.7 ps hold.
+     - runs 28 and 29 (sign-off slack group); run 32 (analysis sessions on run 31's ECO layout, the
+       second round's first session)
    * - C-12
      - Run 29's ECO cut the chest window's 16 gated-group nets with a BUFx8 level below the group
        buffer. That level put the window's registers about 25 ps later at FF (group buffer 302.5 ps,
@@ -302,6 +306,27 @@ requirements, the specification and the run records, by reading; its findings ar
        shift clock. Its port-to-port path to ``scan_out`` gets two cycles, which the scan shift simulation
        asserts (``scan_en`` high a whole cycle before the first compare).
      - ``report_checks -from scan_en`` in the shift mode; run 31's sign-off slack in the shift mode
+   * - C-16
+     - Placement put each input's own buffer beside the logic that it feeds, up to 127 um from its pin
+       on the south edge, so the constraints' BUFx2 drives the whole wire. ``rxv_tvalid`` took 83.8 ps
+       at SS into 20.3 fF, and the context slots' clock gate enables behind it, whose clock pins come
+       about 216 ps before the registers' mean, missed setup by 33.3 ps (run 31).
+     - serious
+     - The second ECO round moves the buffer of each input whose worst setup path misses 10 ps to its
+       pin, where it drives the wire itself (an analysis session with the wire's 17 fF on the moved
+       buffer read +46.7 ps). The placement stage still places input buffers freely.
+     - run 32 (second round's sessions; sign-off slack group)
+   * - C-17
+     - The static drop on VSS reached 3.20% against 3% (run 31), spread smoothly over the south half of
+       the die and highest 31 um south of the nearest VSS bump row, and VDD read 2.67%: the 25 um M8 and
+       M9 mesh, 1.6 um wide, sets most of the drop, not a rail.
+     - serious
+     - The second ECO round adds a VSS and VDD pair midway between the grid stage's own on M8 and M9
+       (the kit allows 2 um at most), with the grid's via arrays at every new crossing, and the new M9
+       straps join the supply pins so that the abstract obstructs them. Sign-off's ir group on a trial
+       copy of run 31's ECO layout read VSS 1.43% and VDD 1.11%. The grid stage itself still lays the
+       25 um mesh.
+     - run 32 (sign-off ir on the trial copy and on the second round's layout)
    * - CR-1
      - The ECO loaded SS, TT and FF in one session, so its hold repair read -194 ps at FF where sign-off
        read -39.7 ps, found 5,249 endpoints against at most 739, and stopped after 975 buffers.

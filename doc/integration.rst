@@ -7,8 +7,10 @@ phase of the modem's 500 MHz clock, the three streams, an AXI4-Lite slave port a
 ports, registers and their behaviour are in the Banian-MSD interface, and its clocking and floorplan in
 the Banian-MSD specification.
 
-The block is not signed off. The figures below come from run 16's routed layout and from the whole
-sign-off run on it (run 17), whose verdict is SIGNOFF OPEN. The views are meant for trial integration
+The block is not signed off. The figures below come from run 16's routed layout and the whole
+sign-off run on it (run 17) unless they name a later run; the views are written from the layout that
+sign-off judges, which is run 32's (``eco_vt``), whose whole run passed every item but failed slack and
+ir on two pending rows that no longer matched a miss. The views are meant for trial integration
 until a signed-off release, and the last section lists what is still open.
 
 Clocks
@@ -360,8 +362,10 @@ Four copies take about 446 mW at TT. One copy draws about 159 mA on each rail at
 
 The grid has M1 and M2 rails on the cell rows, M5 and M6 straps at a 5.4 um pitch, and a mesh of M7
 (10.8 um pitch), M8 and M9. The M8 and M9 straps are 1.6 um wide and come in VSS and VDD pairs every
-25 um. Each SRAM's M4 rails are strapped on M5 at a 2.7 um pitch and joined to the core's M6. The block's
-supply pins are the bump pads on M9 at which its IR drop is judged, each 16 um along its strap.
+12.5 um: the grid stage lays a pair every 25 um, and the second ECO round adds one midway on both
+layers. Each SRAM's M4 rails are strapped on M5 at a 2.7 um pitch and joined to the core's M6. The
+block's supply pins are the bump pads on M9 at which its IR drop is judged, each 16 um along its strap;
+the bumps stand on the grid stage's straps only.
 
 .. list-table:: Bump pads (LEF supply pins, ``signoff/bumps.toml``)
    :header-rows: 1
@@ -381,12 +385,12 @@ supply pins are the bump pads on M9 at which its IR drop is judged, each 16 um a
 
 Each rail's pads stand 50 um apart, and the VSS array sits 25 um off the VDD array in y and 21.8 um in
 x. The static IR drop on the workload's power at TT, with 3 mW for each active SRAM, fed at these pads
-with ideal supplies, is 2.64% (18.5 mV) on VDD and 2.84% (19.9 mV) on VSS (run 17), against the
+with ideal supplies, is 1.11% (7.8 mV) on VDD and 1.43% (10.0 mV) on VSS (run 32), against the
 specification's 3% (21.0 mV) per rail.
 
 The 3% holds for the whole die. The top's own drop between its supply and a copy's pads adds to the
-block's, so it must stay within what the block leaves, which is 0.36% (2.5 mV) on VDD and 0.16% (1.1 mV)
-on VSS.
+block's, so it must stay within what the block leaves, which is 1.89% (13.2 mV) on VDD and 1.57%
+(11.0 mV) on VSS.
 In practice the top lands a bump on every pad of every copy and adds no grid in series with them. A top
 that cannot do that must agree a smaller share for the block, which is then judged again against it.
 The 3% itself is never raised.

@@ -292,3 +292,12 @@ Runs
      - 0 (global route)
      - router 0, ECO route 0, antenna 0; sign-off DRC passes
      - 49,415 routed, 46% of the core
+   * - 32
+     - ``8696575``
+     - second ECO round, top straps and threshold voltage swaps on run 31's layout; whole sign-off: every item passes, slack and ir fail only on stale pending rows
+     - +6.0
+     - 0
+     - +4.7
+     - 0 (global route)
+     - second round's route 0, antenna 0; sign-off DRC and routing pass
+     - 49,445, 46% of the core
